@@ -1,0 +1,241 @@
+.. ====================================================================
+.. specification.rst : design, clocking, schedule and floorplan
+.. ====================================================================
+
+=====================================
+Gislaved-SCHED design specification
+=====================================
+
+1. Design
+=========
+
+``sched`` is the foveated scan scheduler of the lidar controller. It sits
+between the point-cloud engine, which sends track and detection records from
+the west, and the MEMS mirror drive, which takes points on the east and returns
+a frame sync. Each record raises the priority of the cells that its box will
+cover. A planner walks the mirror through a 128 x 64 grid, one point every
+eight core cycles (17.5 M points/s at 140 MHz), choosing in each step the best
+of 32 reachable cells by priority, age and step cost. APB on the north edge
+reaches the registers. The behaviour at the ports, the record and point
+formats and the register map are given in the interface specification
+(``doc/interface.rst``).
+
+The block is one flat level, implemented in IHP SG13G2 with ten single-port
+SRAM macros. The A1 revision is a metal-only change of the routed A0 layout.
+
+2. Clocks, resets and modes
+===========================
+
+The clocks are given in the table below.
+
+.. table:: Clocks
+
+   ============  ==========  =========  =========================================
+   Clock         Frequency   Period     Domain
+   ============  ==========  =========  =========================================
+   ``clk_core``  140 MHz     7.142 ns   Grids, ingest, planner, queue, registers
+   ``clk_apb``   50 MHz      20 ns      APB bridge and ``apb_irq``
+   ============  ==========  =========  =========================================
+
+The clocks are asynchronous. Only three signals cross between them: the
+bridge's request, the core's acknowledge, and the core's reset state, each
+through a two-flop synchronizer (``sched_sync``). The interrupt is a fourth
+single-bit crossing, from one ``clk_core`` flop. Address, write data, direction
+and read data are held stable in non-reset flops from request to acknowledge
+and are qualified by the handshake.
+
+Each reset is asserted asynchronously and released by ``sched_reset_sync`` (two
+flops) in its own clock. In ``scan_mode`` the synchronizers are bypassed, so the
+reset ports reach the flops directly.
+
+There are two modes. In ``func`` both clocks run at speed with ``scan_en`` and
+``scan_mode`` at 0. In ``shift`` both clock ports run at 25 MHz (40 ns), and
+``scan_en`` and ``scan_mode`` are 1. Every clock gate is then enabled through
+its test input, and every SRAM is held disabled (``A_MEN`` low). Each domain
+shifts its own chains: chains 0 to 8 in ``clk_core`` and chain 9 in ``clk_apb``.
+No chain ends on the first stage of a synchronizer.
+
+3. Hierarchy
+============
+
+The RTL has one module per file in ``rtl/``. The units are given in the table
+below.
+
+.. table:: Units
+
+   ======================  ==================================================================
+   Module                  Content
+   ======================  ==================================================================
+   ``sched``               Top: reset synchronizers, units, scan ports
+   ``sched_ingest``        Two-entry skid buffer, motion projection, clip, command sequencer
+   ``sched_slice`` (x4)    Banks A and B of one elevation phase, capture flops, maximum
+                           lanes, window extraction, scorers, best of the row
+   ``sched_scorer``        One candidate's score and mask
+   ``sched_select``        Best of the row, with the lower number winning ties
+   ``sched_age``           Age macro, tile reads, clear, aging, age vectors with forwarding
+   ``sched_planner``       Mirror state, decision phase, masks by column and row, best of
+                           four, next state and addresses, point formation
+   ``sched_frame``         Copy roles, swap at ``path_sync``, clear sequencer
+   ``sched_pathq``         Queue over its macro, two-entry output register, handshake,
+                           underrun count
+   ``sched_regs``          Register file and interrupt logic in ``clk_core``
+   ``sched_apb_bridge``    APB slave in ``clk_apb``, four-phase handshake, synchronizers
+   ``sched_sram_256x64``   Wrapper of RM_IHPSG13_1P_256x64_c2_bm_bist
+   ``sched_sram_256x32``   Wrapper of RM_IHPSG13_1P_256x32_c2_bm_bist
+   ``sched_clock_gate``    Wrapper of sg13g2_slgcp_1
+   ``sched_sync``          Two-flop synchronizer
+   ``sched_reset_sync``    Reset synchronizer with scan bypass
+   ======================  ==================================================================
+
+4. Memories
+===========
+
+Ten macros are used. Their organization is given in the table below.
+
+.. table:: Memories
+
+   ===============  =====================================  =====  =============================================
+   Memory           Macro                                  Count  Organization
+   ===============  =====================================  =====  =============================================
+   Priority, A, B   RM_IHPSG13_1P_256x64_c2_bm_bist        8      Bank b holds rows with ``el mod 4 = b``. Word
+                                                                  ``(el >> 2) * 16 + (az >> 3)``, byte k is
+                                                                  azimuth ``8 * (az >> 3) + k``
+   Age              RM_IHPSG13_1P_256x32_c2_bm_bist        1      Word ``(el >> 2) * 16 + (az >> 3)`` is a tile
+                                                                  of 8 x 4 cells. Entry ``4 * ((el >> 1) & 1)
+                                                                  + ((az >> 1) & 3)`` in bits ``4e+3:4e``
+   Queue            RM_IHPSG13_1P_256x32_c2_bm_bist        1      256-point FIFO, one point a word
+   ===============  =====================================  =====  =============================================
+
+Each macro samples its inputs on the rising clock edge and gives read data
+5.22 ns later at the slow corner (5.48 ns with the 5% derate). Every output is
+captured by a flop placed at the macro's pins with no logic between them.
+``A_DLY`` is tied to 1, the BIST port is tied off, and ``A_MEN`` is low
+whenever the macro is idle and in ``scan_mode``. Writes use the bit mask
+``A_BM``. The macros are not reset, so every grid and the queue state are
+cleared after ``rst_core_n`` (interface, section 4).
+
+5. Ingest
+=========
+
+A record is accepted into a two-entry skid buffer. The command sequencer takes
+one record at a time, projects and clips it (interface, section 2), and
+issues one read-modify-write command for each pair of row group ``g = el >> 2``
+and word ``w = az >> 3`` that the box touches, row groups outer, words inner,
+both ascending. A command goes to all four slices at once with a byte mask for
+each slice, and slice ``b`` acts on row ``4g + b`` if that row is inside the box.
+
+A command takes three cycles in each slice: the bank samples the read, the
+capture flop takes the word, and the bank samples the write of the bytewise
+maximum, masked by the byte mask. Commands follow each other with no overlap,
+so two commands never meet on one word. A box touches at most 5 row groups
+and 3 words, 15 commands or 45 cycles, and with the projection a record takes
+at most 48 cycles.
+
+The swap waits for the skid buffer and the sequencer to empty. At most three
+records are held (two in the skid buffer, one in the sequencer), so the drain
+takes at most 144 cycles, and the swap follows at the next decision boundary,
+at most 8 cycles later. The interface's bound of 160 cycles holds this with
+margin.
+
+6. Planner loop
+===============
+
+A decision takes exactly eight cycles, because each window depends on the
+previous choice. The macros' own input registers are the address registers,
+so the state update of one decision drives the next decision's addresses
+directly. Every candidate carries its column and row through the compare
+tree, and the next state for every column and row is computed during the
+decision, so the last stage is a four-way compare and a select. The edges of
+one decision are given in the table below, where edge 8 is edge 0 of the
+next decision.
+
+.. table:: Decision schedule
+
+   ====  ===============================================================  ===================================
+   Edge  Priority path                                                    Age port
+   ====  ===============================================================  ===================================
+   0     Banks sample word 0 of their window row                          Tile read 0 sampled
+   1     Word 0 captured at the macro; banks sample word 1                Tile read 1 sampled; tile 0 captured
+   2     Word 1 captured; word 0 registered at the scorer group           Tile read 2; tile 1 captured
+   3     Word 1 registered at the scorer group                            Tile read 3; tile 2 captured
+   4     Window row registered (rotated by ``az0 mod 8``)                 Clear write sampled; tile 3 captured
+   5     Scores and masks registered                                      Aging read sampled
+   6     Best of the row registered in each slice                         Aging word captured
+   7     Best of each slice registered in the planner                     Aging write sampled
+   8     State updated, point pushed, next addresses at the macro pins    .
+   ====  ===============================================================  ===================================
+
+Slice ``b`` serves window row ``r = (b - el0) mod 4``, the row ``el0 + r``.
+Its two words are at ``((el0 + r) >> 2) * 16 + (az0 >> 3)`` and the next
+address. When ``az0 mod 8`` is 0 the second word is read but not used. The
+four age tiles are ``(el0 >> 2, az0 >> 3)``, the tile to its right, and the
+two tiles below them (rows ``el0 + 3``). A window of up to 9 columns needs at
+most two words in each bank row and four tiles, which is why ``CANDIDATES`` is
+limited to 16 to 36.
+
+The age port serves the four tile reads in edges 0 to 3 and, in edges 4 to 7,
+the clear of the point taken by the previous decision (a masked write of its
+entry) and one aging read-modify-write. The clear reaches the macro one
+decision late, so the age vectors of the current window are forwarded: an
+entry equal to the pending clear reads 0. Aging reads the word after the clear
+and writes it back two edges later, so each aging uses one word per decision,
+above the planned rate of one word every two decisions. The age port's uses
+and conflicts are given in the table below.
+
+.. table:: Age port
+
+   ============  ==========  ===========================================================================
+   Access        Edges       Conflict and outcome
+   ============  ==========  ===========================================================================
+   Tile reads    0 to 3      Read before this decision's clear and aging; the pending clear is
+                             forwarded as age 0
+   Clear         4           Written before this decision's aging read, so aging sees the cleared entry
+   Aging read    5           Sees the clear of edge 4 in the same word
+   Aging write   7           Seen by the next decision's tile reads, with no forwarding needed
+   Idle          6           Free
+   ============  ==========  ===========================================================================
+
+Each pipeline stage of the loop loads once a decision behind its own clock gate
+(``sched_clock_gate``), enabled by the decision phase.
+
+7. Frames and clearing
+======================
+
+``sched_frame`` holds the copy roles and runs the clear sequencer. After reset
+it clears all eight banks and the age grid in 256 cycles, one word a cycle.
+On a ``path_sync`` with a complete build frame it lowers ``trk_ready``, waits
+for the ingest to empty, swaps the roles at the next decision boundary, clears
+the four banks of the new build copy in 256 cycles, and raises ``trk_ready``.
+The ingest only touches the build copy and the planner only reads the plan
+copy, so neither waits for the other.
+
+8. Registers and APB bridge
+===========================
+
+The register file is in ``clk_core``. The bridge in ``clk_apb`` captures the
+address, direction and write data of a transfer in flops that no reset clears,
+raises its request, and waits. The core sees the request through ``sched_sync``
+and acts only on a request that it sees rise after its own reset has released.
+It performs the access, loads the read data and response into flops that
+``rst_core_n`` does not clear, and raises the acknowledge. The bridge sees the
+acknowledge through ``sched_sync``, completes the transfer, and lowers the
+request. The core then lowers the acknowledge.
+
+The core's reset state is synchronized into ``clk_apb``. While it reads "in
+reset", the bridge lowers its request and ends every pending or new transfer
+with ``apb_slverr``. A new request is raised only when the synchronized
+acknowledge is low.
+
+Interrupt status bits are sticky and cleared by writing 1, each with an enable
+bit. The OR of the enabled bits is registered in one ``clk_core`` flop, and only
+that flop is synchronized into ``clk_apb``, where a flop drives ``apb_irq``.
+The A1 underrun term joins that OR in ``clk_core``.
+
+9. Test
+=======
+
+Every flop is a scan flop. In ``shift`` the chains are stitched by placement,
+with ``clk_apb`` flops in chain 9. Clock gates are enabled in ``scan_mode``
+through ``sg13g2_slgcp_1``'s test input, the reset synchronizers are bypassed,
+and the SRAMs are disabled. The scan ports stand in the RTL, with ``scan_out``
+tied low until the layout stitches the chains.
