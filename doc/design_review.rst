@@ -1,0 +1,107 @@
+.. ====================================================================
+.. design_review.rst : faults found in the plan and their cover
+.. ====================================================================
+
+==============================
+Gislaved-SCHED design review
+==============================
+
+The plan was reviewed against the requirements before the RTL, by working
+concrete cases through it. A second review added cases R-1 to R-3. Each row
+below gives the failing case, its severity, the fix now in the specification,
+and the bench run or layout run that covers it. Bench runs are named by their
+plusargs (``test=NAME``).
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A 12 x 4 window (48 candidates) at ``az0 = 13``, ``el0 = 2`` needs six
+       age tiles, nine age-port accesses in eight cycles.
+     - Blocks the point rate above 36 candidates
+     - ``CANDIDATES`` is limited to 16 to 36, at most two bank words and four
+       tiles for every origin. Aging uses free slots only.
+     - ``test=window`` (every ``az0 mod 8`` and ``el0 mod 4``, eight cycles a
+       decision), ``test=workload`` (throughput figure)
+   * - DR-2
+     - A large box accepted two cycles before ``path_sync`` is split across
+       two frames when the roles swap mid-record.
+     - Blocks function
+     - At ``path_sync`` the ingest drains every accepted record, the roles
+       swap at the next decision boundary, then the clear. The delay is bounded
+       (interface, section 6).
+     - ``test=sync`` (pulses at each offset of a read-modify-write, bound on
+       the swap delay, both frames against the model)
+   * - DR-3
+     - ``rst_core_n`` during an APB access hangs the bridge or lets a stale
+       request act after the reset.
+     - Blocks function
+     - The core's reset state is synchronized into ``clk_apb``. The bridge then
+       ends every transfer with an error. The core acts only on a request seen
+       rising after its reset.
+     - ``test=reset_core``, ``test=reset_apb``, ``test=reset_both``
+   * - DR-4
+     - With slew 4 and acceleration 1, a mirror at azimuth 120 moving +4 has no
+       legal candidate at the edge, and azimuth 128 aliases to the next band.
+     - Blocks function, mirror safety
+     - Stopping-distance mask, the window clamped to the grid, and a fallback
+       of greatest deceleration with the ``NO_CANDIDATE`` flag.
+     - ``test=edges``
+   * - DR-5
+     - The A1 clamp change would join the register file and the planner,
+       about 900 um apart, and need more gates than one cluster.
+     - Blocks A1 sign-off
+     - A copy of ``MAX_EL_STEP`` is registered in the planner beside the step
+       state, and extra spare clusters sit next to it and to the interrupt
+       logic.
+     - Placed and routed timing at the clamp copy and the interrupt logic
+       (0.5 ns of slack), A1 sign-off
+   * - DR-6
+     - A status bit set in the cycle its enable is cleared makes a glitch on a
+       combinational OR that ``clk_apb`` can catch.
+     - Blocks sign-off
+     - The OR is registered in one ``clk_core`` flop, which alone is
+       synchronized.
+     - ``test=regs`` (set and disable in one cycle), sign-off crossings check
+   * - DR-7
+     - Banks stacked back to back break Metal2 and NWell spacing at each seam
+       (1,288 markers a seam).
+     - Blocks DRC
+     - At least 1 um between the banks at each seam.
+     - Floorplan check in CI (seam gap), DRC of the first GDS
+   * - DR-8
+     - Flop setup of 0.15 ns in the budget where the scan flop needs 0.35 ns,
+       and a unit budget that summed to 27,100 cells.
+     - Minor
+     - Budgets corrected.
+     - Placed timing at the slow corner, cell count by unit at the first
+       synthesis
+   * - R-1
+     - With an elevation acceleration of 2, five steps are reachable but the
+       window holds four rows, so the stopping mask can admit a state with no
+       legal successor.
+     - Blocks function, mirror safety
+     - The elevation acceleration is fixed at 1 row and ``ACC_AZ`` is at most
+       3 (the window's reach), for the masks and the window alike.
+     - ``test=edges`` (every ``ACC_AZ``, no ``NO_CANDIDATE`` without a
+       register change)
+   * - R-2
+     - Elevation steps +1, 0, -1 are a reversal, but a flop holding the last
+       step's sign sees 0 and misses it, so A1 would never halve.
+     - Blocks A1 function
+     - A reversal is a nonzero step whose sign differs from the last nonzero
+       step (interface, section 5.3).
+     - A0: ``test=edges`` asserts no halving; A1: the patched bench
+   * - R-3
+     - A core reset after the acknowledge has entered the synchronizer clears
+       the read data, and the bridge returns zeros without an error.
+     - Blocks function
+     - Read data and response are held in ``clk_core`` flops that the reset
+       does not clear, loaded before the acknowledge rises.
+     - ``test=reset_core`` (reset at every offset of a read)
