@@ -146,23 +146,23 @@ room for its point (section 7).
 ----------
 
 The window holds ``W = CANDIDATES / 4`` columns by 4 rows. The design is
-built with ``CANDIDATES = 32`` (``W = 8``). ``R_AZ = (W - 1) / 2`` rounded
-down (3 at ``W = 8``). The window origin is::
+built with ``CANDIDATES = 36`` (``W = 9``). ``R_AZ = (W - 1) / 2`` rounded
+down (4 at ``W = 9``). The window origin is::
 
    az0 = clamp(pos_az + step_az - R_AZ, 0, 128 - W)
    el0 = clamp(pos_el + step_el - 1,    0, 60)
 
-Candidate ``i = 8 * row + col`` at ``W = 8`` (``i = W * row + col`` in
-general), with ``col`` 0 to ``W - 1`` and ``row`` 0 to 3, is the cell
+Candidate ``i = W * row + col``, with ``col`` 0 to ``W - 1`` and ``row``
+0 to 3, is the cell
 ``(az0 + col, el0 + row)``. Its step is ``s_az = az0 + col - pos_az`` and
 ``s_el = el0 + row - pos_el``.
 
 5.3 Masks
 ---------
 
-``A = max(1, ACC_AZ)`` is the azimuth acceleration limit in cells per point.
-The elevation acceleration limit is fixed at 1 row per point, which is what the
-four-row window holds on both sides of the current step. The stopping distance
+``A = min(max(1, ACC_AZ), R_AZ)`` is the azimuth acceleration limit in cells
+per point. The elevation acceleration limit is fixed at 1 row per point. Both
+are what the window holds on each side of the last step. The stopping distance
 of a step of size ``m`` at limit ``a`` is::
 
    D(m, a) = sum over k >= 1 of max(0, m - k * a)
@@ -325,7 +325,7 @@ below.
                                                    ``UNDERRUN`` enable in A1
    0x014   ``START``       RW      0x0000_2040     [6:0] ``START_AZ``, [13:8] ``START_EL``
    0x018   ``LIMITS``      RW      0x0002_0408     [3:0] ``MAX_AZ_STEP``, [10:8] ``MAX_EL_STEP``,
-                                                   [17:16] ``ACC_AZ`` (0 acts as 1)
+                                                   [18:16] ``ACC_AZ`` (section 5.3)
    0x01C   ``WEIGHTS``     RW      0x0000_0204     [3:0] ``AGE_WEIGHT``, [11:8] ``STEP_WEIGHT``
    0x020   ``DWELL``       RW      0x0080_1004     [7:0] ``DWELL_LOW``, [15:8] ``DWELL_HIGH``,
                                                    [23:16] ``THRESHOLD``
@@ -390,7 +390,8 @@ side. A write that the core has already taken completes in the core. The
 register file, grids and planner are not affected. The first transfer after the
 APB reset waits until the core has finished the last handshake, and then
 proceeds as usual. ``apb_irq`` is 0 during an APB reset and follows the
-interrupt state again within 3 ``clk_apb`` cycles after it.
+interrupt state again within 6 ``clk_apb`` cycles after it, two for the reset
+synchronizer, two for the interrupt synchronizer and one for the output flop.
 
 Both resets together leave the block as after power-up.
 

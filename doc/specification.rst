@@ -15,7 +15,7 @@ the west, and the MEMS mirror drive, which takes points on the east and returns
 a frame sync. Each record raises the priority of the cells that its box will
 cover. A planner walks the mirror through a 128 x 64 grid, one point every
 eight core cycles (17.5 M points/s at 140 MHz), choosing in each step the best
-of 32 reachable cells by priority, age and step cost. APB on the north edge
+of 36 reachable cells by priority, age and step cost. APB on the north edge
 reaches the registers. The behaviour at the ports, the record and point
 formats and the register map are given in the interface specification
 (``doc/interface.rst``).
@@ -71,7 +71,7 @@ below.
    ``sched_slice`` (x4)    Banks A and B of one elevation phase, capture flops, maximum
                            lanes, window extraction, scorers, best of the row
    ``sched_scorer``        One candidate's score and mask
-   ``sched_select``        Best of the row, with the lower number winning ties
+   ``sched_select``        All-pairs best of N, with the lower number winning ties
    ``sched_age``           Age macro, tile reads, clear, aging, age vectors with forwarding
    ``sched_planner``       Mirror state, decision phase, masks by column and row, best of
                            four, next state and addresses, point formation
@@ -143,11 +143,15 @@ margin.
 A decision takes exactly eight cycles, because each window depends on the
 previous choice. The macros' own input registers are the address registers,
 so the state update of one decision drives the next decision's addresses
-directly. Every candidate carries its column and row through the compare
-tree, and the next state for every column and row is computed during the
-decision, so the last stage is a four-way compare and a select. The edges of
-one decision are given in the table below, where edge 8 is edge 0 of the
-next decision.
+directly. The next state for every column and row is computed during the
+decision, and every candidate carries only its column, row and score through
+the compare. At edge 6 each slice's best of the row leaves for every unit
+that drives a macro address (the four slices, the age unit and the planner),
+and at edge 7 each of them registers its own copy of the four row bests. The
+four-way compare and the select of the next addresses (edge 7 to 8) then stay
+inside each unit, and the wires across the macro column sit in the cycle from
+edge 6 to 7, which carries nothing else. The edges of one decision are given
+in the table below, where edge 8 is edge 0 of the next decision.
 
 .. table:: Decision schedule
 
@@ -157,13 +161,20 @@ next decision.
    0     Banks sample word 0 of their window row                          Tile read 0 sampled
    1     Word 0 captured at the macro; banks sample word 1                Tile read 1 sampled; tile 0 captured
    2     Word 1 captured; word 0 registered at the scorer group           Tile read 2; tile 1 captured
-   3     Word 1 registered at the scorer group                            Tile read 3; tile 2 captured
-   4     Window row registered (rotated by ``az0 mod 8``)                 Clear write sampled; tile 3 captured
-   5     Scores and masks registered                                      Aging read sampled
+   3     Window row registered, word 1 rotated in by ``az0 mod 8``        Tile read 3; tile 2 captured
+   4     Priority and step part of each score registered                  Clear write sampled; tile 3 captured
+   5     Scores and masks registered, weighted age added                  Aging read sampled
    6     Best of the row registered in each slice                         Aging word captured
-   7     Best of each slice registered in the planner                     Aging write sampled
-   8     State updated, point pushed, next addresses at the macro pins    .
+   7     The four row bests registered in every addressing unit           Aging write sampled
+   8     Local four-way compare; state updated, point pushed, next        .
+         addresses at the macro pins
    ====  ===============================================================  ===================================
+
+The best of the row is an all-pairs comparison: every candidate is compared
+with every other at once, the lower number winning a tie and an illegal
+candidate never winning, and a one-hot select takes the winner. The same
+module gives the best of four in every unit, so every unit takes the same
+winner.
 
 Slice ``b`` serves window row ``r = (b - el0) mod 4``, the row ``el0 + r``.
 Its two words are at ``((el0 + r) >> 2) * 16 + (az0 >> 3)`` and the next

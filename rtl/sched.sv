@@ -3,7 +3,7 @@
 // ====================================================================
 
 module sched #(
-  parameter int CANDIDATES = 32
+  parameter int CANDIDATES = 36
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -73,7 +73,7 @@ module sched #(
   logic [5:0]  start_el;
   logic [3:0]  max_az_step;
   logic [2:0]  max_el_step;
-  logic [1:0]  acc_az;
+  logic [2:0]  acc_az;
   logic [3:0]  age_weight;
   logic [3:0]  step_weight;
   logic [7:0]  dwell_low;
@@ -237,7 +237,7 @@ module sched #(
   // Planner loop
   // ------------------------------------------------------------------
 
-  logic [6:1]                 phase;
+  logic [7:0]                 phase;
   logic                       plan_men;
   logic [31:0]                plan_addr;
   logic                       tile_men;
@@ -250,11 +250,14 @@ module sched #(
   logic [31:0]                row_cost;
   logic [3:0]                 score_age_weight;
   logic [7:0]                 score_threshold;
-  logic [16*COLUMNS-1:0]      ages;
-  logic [47:0]                slice_score;
-  logic [3:0]                 slice_legal;
+  logic [32*COLUMNS-1:0]      age_terms;
+  logic [4*COLUMNS-1:0]       column_word0;
+  logic [29:0]                row_origin;
+  logic [3:0]                 fallback_word0;
+  logic [51:0]                slice_key;
   logic [3:0]                 slice_high;
   logic [4*COLUMN_BITS-1:0]   slice_column;
+  logic [15:0]                slice_word0;
   logic                       room;
   logic                       decision_start;
   logic                       point_valid;
@@ -295,8 +298,10 @@ module sched #(
     .row_cost         (row_cost),
     .score_age_weight (score_age_weight),
     .score_threshold  (score_threshold),
-    .slice_score      (slice_score),
-    .slice_legal      (slice_legal),
+    .column_word0     (column_word0),
+    .row_origin_table (row_origin),
+    .fallback_word0   (fallback_word0),
+    .slice_key        (slice_key),
     .slice_high       (slice_high),
     .slice_column     (slice_column),
     .decision_start   (decision_start),
@@ -317,51 +322,63 @@ module sched #(
     .clk          (clk_core),
     .rst_n        (rst_core),
     .scan_mode    (scan_mode),
-    .phase        (phase[4:1]),
-    .aging_step   (phase[6]),
-    .tile_men     (tile_men),
-    .tile_addr    (tile_addr),
-    .origin_az    (origin_az),
-    .origin_el    (origin_el),
-    .point_valid  (point_valid),
-    .point_column (pos_az[6:1]),
-    .point_row    (pos_el[5:1]),
-    .clear_all    (clear_age),
-    .clear_addr   (clear_addr),
-    .ages         (ages)
+    .phase          (phase[4:0]),
+    .aging_step     (phase[6]),
+    .last_step      (phase[7]),
+    .tile_men       (tile_men),
+    .tile_addr      (tile_addr),
+    .origin_az      (origin_az),
+    .origin_el      (origin_el),
+    .age_weight     (score_age_weight),
+    .point_valid    (point_valid),
+    .point_column   (pos_az[6:1]),
+    .point_row      (pos_el[5:1]),
+    .clear_all      (clear_age),
+    .clear_addr     (clear_addr),
+    .age_terms      (age_terms),
+    .row_keys       (slice_key),
+    .row_words      (slice_word0),
+    .row_origin     (row_origin),
+    .fallback_word0 (fallback_word0)
   );
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_slice
     sched_slice #(
-      .COLUMNS (COLUMNS)
+      .COLUMNS (COLUMNS),
+      .SLICE   (slice)
     ) u_slice (
-      .clk          (clk_core),
-      .rst_n        (rst_core),
-      .scan_mode    (scan_mode),
-      .plan_b       (plan_b),
-      .clear_a      (clear_a),
-      .clear_b      (clear_b),
-      .clear_addr   (clear_addr),
-      .phase        (phase[5:1]),
-      .plan_men     (plan_men),
-      .plan_addr    (plan_addr[8*slice +: 8]),
-      .rotate       (origin_az[2:0]),
-      .column_legal (column_legal),
-      .column_cost  (column_cost),
-      .row_legal    (row_legal[slice]),
-      .row_cost     (row_cost[8*slice +: 8]),
-      .ages         (ages[4*COLUMNS*slice +: 4*COLUMNS]),
-      .age_weight   (score_age_weight),
-      .threshold    (score_threshold),
-      .cmd_valid    (cmd_valid),
-      .cmd_group    (cmd_group),
-      .cmd_word     (cmd_word),
-      .cmd_mask     (cmd_mask[8*slice +: 8]),
-      .cmd_prio     (cmd_prio),
-      .best_score   (slice_score[12*slice +: 12]),
-      .best_legal   (slice_legal[slice]),
-      .best_high    (slice_high[slice]),
-      .best_column  (slice_column[COLUMN_BITS*slice +: COLUMN_BITS])
+      .clk            (clk_core),
+      .rst_n          (rst_core),
+      .scan_mode      (scan_mode),
+      .plan_b         (plan_b),
+      .clear_a        (clear_a),
+      .clear_b        (clear_b),
+      .clear_addr     (clear_addr),
+      .phase          (phase[7:1]),
+      .plan_men       (plan_men),
+      .plan_addr      (plan_addr[8*slice +: 8]),
+      .rotate         (origin_az[2:0]),
+      .column_legal   (column_legal),
+      .column_cost    (column_cost),
+      .row_legal      (row_legal[slice]),
+      .row_cost       (row_cost[8*slice +: 8]),
+      .age_terms      (age_terms[8*COLUMNS*slice +: 8*COLUMNS]),
+      .threshold      (score_threshold),
+      .column_word0   (column_word0),
+      .cmd_valid      (cmd_valid),
+      .cmd_group      (cmd_group),
+      .cmd_word       (cmd_word),
+      .cmd_mask       (cmd_mask[8*slice +: 8]),
+      .cmd_prio       (cmd_prio),
+      .best_key       (slice_key[13*slice +: 13]),
+      .best_high      (slice_high[slice]),
+      .best_column    (slice_column[COLUMN_BITS*slice +: COLUMN_BITS]),
+      .best_word0     (slice_word0[4*slice +: 4]),
+      .row_keys       (slice_key),
+      .row_words      (slice_word0),
+      .window_base    (origin_el[1:0]),
+      .row_origin     (row_origin),
+      .fallback_word0 (fallback_word0)
     );
   end
 

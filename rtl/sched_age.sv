@@ -8,18 +8,24 @@ module sched_age #(
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_mode,
-  input  logic [4:1]                  phase,
+  input  logic [4:0]                  phase,
   input  logic                        aging_step,
+  input  logic                        last_step,
   input  logic                        tile_men,
   input  logic [7:0]                  tile_addr,
   input  logic [6:0]                  origin_az,
   input  logic [5:0]                  origin_el,
+  input  logic [3:0]                  age_weight,
   input  logic                        point_valid,
   input  logic [5:0]                  point_column,
   input  logic [4:0]                  point_row,
   input  logic                        clear_all,
   input  logic [7:0]                  clear_addr,
-  output logic [16*COLUMNS-1:0]       ages
+  output logic [32*COLUMNS-1:0]       age_terms,
+  input  logic [51:0]                 row_keys,
+  input  logic [15:0]                 row_words,
+  input  logic [29:0]                 row_origin,
+  input  logic [3:0]                  fallback_word0
 );
 
   // ------------------------------------------------------------------
@@ -83,6 +89,7 @@ module sched_age #(
   logic        capture;
   logic [31:0] q;
   logic [31:0] aged;
+  logic [7:0]  tile_address;
 
   always_comb begin
     for (int entry = 0; entry < 8; entry++) begin
@@ -97,7 +104,7 @@ module sched_age #(
     if (clear_all) begin
       addr = clear_addr;
     end else if (tile_men) begin
-      addr = tile_addr;
+      addr = tile_address;
     end else if (clear_write) begin
       addr = {clear_el[4:1], clear_az[5:2]};
     end else begin
@@ -130,15 +137,44 @@ module sched_age #(
   );
 
   // ------------------------------------------------------------------
-  // Window tiles
+  // Weighted ages of the window tiles
   // ------------------------------------------------------------------
 
+  // A table of AGE_WEIGHT * k for every age k is loaded at the start of a
+  // decision, and each tile word is weighted entry by entry as it leaves
+  // the capture flop, so no multiply is left in the cycle of the last tile.
+  logic        table_clk;
+  logic [7:0]  weight_table [1:15];
+  logic [63:0] weighted;
   logic        tile0_clk;
   logic        tile1_clk;
   logic        tile2_clk;
-  logic [31:0] tile0;
-  logic [31:0] tile1;
-  logic [31:0] tile2;
+  logic [63:0] tile0;
+  logic [63:0] tile1;
+  logic [63:0] tile2;
+
+  sched_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (phase[0]),
+    .test_enable (scan_mode),
+    .gclk        (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    for (int age = 1; age < 16; age++) begin
+      weight_table[age] <= {4'd0, age_weight} * 8'(age);
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < 8; entry++) begin
+      if (q[4*entry +: 4] == 4'd0) begin
+        weighted[8*entry +: 8] = 8'd0;
+      end else begin
+        weighted[8*entry +: 8] = weight_table[q[4*entry +: 4]];
+      end
+    end
+  end
 
   sched_clock_gate u_tile0_gate (
     .clk         (clk),
@@ -162,15 +198,15 @@ module sched_age #(
   );
 
   always_ff @(posedge tile0_clk) begin
-    tile0 <= q;
+    tile0 <= weighted;
   end
 
   always_ff @(posedge tile1_clk) begin
-    tile1 <= q;
+    tile1 <= weighted;
   end
 
   always_ff @(posedge tile2_clk) begin
-    tile2 <= q;
+    tile2 <= weighted;
   end
 
   // ------------------------------------------------------------------
@@ -181,9 +217,9 @@ module sched_age #(
   logic [COLUMNS-1:0]   forward_column_next;
   logic [3:0]           lower_next;
   logic [3:0]           forward_row_next;
-  logic [3*COLUMNS-1:0] entry;
+  logic [3*COLUMNS-1:0] entry       [4];
+  logic [COLUMNS-1:0]   lower       [4];
   logic [COLUMNS-1:0]   forward_column;
-  logic [3:0]           lower;
   logic [3:0]           forward_row;
   logic                 prepare_clk;
 
@@ -205,35 +241,100 @@ module sched_age #(
     .gclk        (prepare_clk)
   );
 
+  // Entry and tile selects are held once for every slice and candidate,
+  // to avoid one flop driving a whole row of selects in the last tile's
+  // cycle.
   always_ff @(posedge prepare_clk) begin
-    entry          <= entry_next;
+    for (int slice = 0; slice < 4; slice++) begin
+      entry[slice] <= entry_next;
+      lower[slice] <= {COLUMNS{lower_next[slice]}};
+    end
     forward_column <= forward_column_next;
-    lower          <= lower_next;
     forward_row    <= forward_row_next;
   end
 
   // ------------------------------------------------------------------
-  // Age vectors by slice
+  // Age terms by slice
   // ------------------------------------------------------------------
 
-  // The last tile is used straight from the capture flop in the cycle
+  // The last tile is weighted straight from the capture flop in the cycle
   // after its edge, because the scores are registered at the next edge.
+  // A window row takes entries 0 to 3 of its row half from the left tile
+  // and 4 to 7 from the right tile.
   always_comb begin
-    logic [31:0] left;
-    logic [31:0] right;
-    logic [31:0] row_entries;
+    logic [2:0] place;
+    logic [2:0] offset;
     for (int slice = 0; slice < 4; slice++) begin
-      left        = lower[slice] ? tile2 : tile0;
-      right       = lower[slice] ? q : tile1;
-      row_entries = {right[16*(slice/2) +: 16], left[16*(slice/2) +: 16]};
       for (int column = 0; column < COLUMNS; column++) begin
+        place  = entry[slice][3*column +: 3];
+        offset = {1'(slice / 2), place[1:0]};
         if (forward_column[column] & forward_row[slice]) begin
-          ages[4*(COLUMNS*slice + column) +: 4] = 4'd0;
+          age_terms[8*(COLUMNS*slice + column) +: 8] = 8'd0;
+        end else if (place[2]) begin
+          age_terms[8*(COLUMNS*slice + column) +: 8] = lower[slice][column] ? weighted[8*offset +: 8] : tile1[8*offset +: 8];
         end else begin
-          ages[4*(COLUMNS*slice + column) +: 4] = row_entries[4*entry[3*column +: 3] +: 4];
+          age_terms[8*(COLUMNS*slice + column) +: 8] = lower[slice][column] ? tile2[8*offset +: 8] : tile0[8*offset +: 8];
         end
       end
     end
   end
+
+  // ------------------------------------------------------------------
+  // Own copy of the four row bests
+  // ------------------------------------------------------------------
+
+  logic        copy_clk;
+  logic [1:0]  source       [4];
+  logic [12:0] copy_key     [4];
+  logic [7:0]  copy_address [5];
+
+  always_comb begin
+    for (int row = 0; row < 4; row++) begin
+      source[row] = origin_el[1:0] + 2'(row);
+    end
+  end
+
+  sched_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (aging_step),
+    .test_enable (scan_mode),
+    .gclk        (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    for (int row = 0; row < 4; row++) begin
+      copy_key[row]     <= row_keys[13*source[row] +: 13];
+      copy_address[row] <= {row_origin[6*row + 2 +: 4], row_words[4*source[row] +: 4]};
+    end
+    copy_address[4] <= {row_origin[26 +: 4], fallback_word0};
+  end
+
+  // ------------------------------------------------------------------
+  // Choice of four and next tile word
+  // ------------------------------------------------------------------
+
+  logic [3:0] row_wins;
+  logic       any_legal;
+  logic [4:0] row_hot;
+  logic [7:0] next_address;
+
+  sched_select #(
+    .ENTRIES (4)
+  ) u_choice (
+    .keys   ({copy_key[3], copy_key[2], copy_key[1], copy_key[0]}),
+    .winner (row_wins)
+  );
+
+  assign any_legal = copy_key[0][12] | copy_key[1][12] | copy_key[2][12] | copy_key[3][12];
+  assign row_hot   = {~any_legal, row_wins & {4{any_legal}}};
+
+  always_comb begin
+    next_address = 8'd0;
+    for (int row = 0; row < 5; row++) begin
+      next_address = next_address | ({8{row_hot[row]}} & copy_address[row]);
+    end
+  end
+
+  assign tile_address = last_step ? next_address : tile_addr;
 
 endmodule

@@ -78,7 +78,11 @@ module sched_apb_bridge (
   logic pending;
   logic setup;
 
-  assign setup = apb_sel & ~apb_enable & ~pending;
+  // A transfer is taken at its setup phase, or at its access phase when
+  // the setup phase fell inside the synchronized APB reset. The ready
+  // term keeps the access phase of a finished transfer from starting it
+  // again.
+  assign setup = apb_sel & ~pending & ~apb_ready;
 
   always_ff @(posedge clk_apb) begin
     if (setup) begin

@@ -82,14 +82,18 @@ module sched_ingest (
     end
   end
 
+  // A free entry loads the record port whether or not a record arrives,
+  // because its valid bit decides. The port's valid then drives only the
+  // valid bits, not the 92 data enables. A full tail never meets a push,
+  // since room is low while both entries are held.
   always_ff @(posedge clk) begin
     if (pop && tail_valid) begin
       head <= tail;
     end
-    else if (push && (pop || !head_valid)) begin
+    else if (pop || !head_valid) begin
       head <= incoming;
     end
-    if (push && head_valid && (tail_valid || !pop)) begin
+    if (!tail_valid) begin
       tail <= incoming;
     end
   end

@@ -20,7 +20,7 @@ module sched_regs #(
   output logic [5:0]  start_el,
   output logic [3:0]  max_az_step,
   output logic [2:0]  max_el_step,
-  output logic [1:0]  acc_az,
+  output logic [2:0]  acc_az,
   output logic [3:0]  age_weight,
   output logic [3:0]  step_weight,
   output logic [7:0]  dwell_low,
@@ -131,7 +131,7 @@ module sched_regs #(
       start_el    <= 6'h20;
       max_az_step <= 4'd8;
       max_el_step <= 3'd4;
-      acc_az      <= 2'd2;
+      acc_az      <= 3'd2;
       age_weight  <= 4'd4;
       step_weight <= 4'd2;
       dwell_low   <= 8'h04;
@@ -156,7 +156,7 @@ module sched_regs #(
         LIMITS: begin
           max_az_step <= req_wdata[3:0];
           max_el_step <= req_wdata[10:8];
-          acc_az      <= req_wdata[17:16];
+          acc_az      <= req_wdata[18:16];
         end
         WEIGHTS: begin
           age_weight  <= req_wdata[3:0];
@@ -207,33 +207,68 @@ module sched_regs #(
   // Counters
   // ==================================================================
 
+  // Counter strobes are registered first, which keeps the record handshake
+  // and the sync input out of the counters' cycle. Each count shows one
+  // cycle after its event. POINTS and RECORDS are held in halves, with a
+  // flag set one count before the low half wraps, to avoid a carry through
+  // all 32 bits in one cycle.
   logic [15:0] subframes;
-  logic [31:0] points;
   logic [15:0] underruns;
+  logic        sync_strobe;
+  logic        point_strobe;
+  logic        record_strobe;
+  logic [15:0] points_low;
+  logic [15:0] points_high;
+  logic        points_low_full;
+  logic [15:0] records_low;
+  logic [15:0] records_high;
+  logic        records_low_full;
+  logic [31:0] points;
   logic [31:0] records;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      subframes <= 16'd0;
-      points    <= 32'd0;
-      underruns <= 16'd0;
-      records   <= 32'd0;
+      sync_strobe      <= 1'b0;
+      point_strobe     <= 1'b0;
+      record_strobe    <= 1'b0;
+      subframes        <= 16'd0;
+      underruns        <= 16'd0;
+      points_low       <= 16'd0;
+      points_high      <= 16'd0;
+      points_low_full  <= 1'b0;
+      records_low      <= 16'd0;
+      records_high     <= 16'd0;
+      records_low_full <= 1'b0;
     end
     else begin
-      if (path_sync) begin
+      sync_strobe   <= path_sync;
+      point_strobe  <= evt_point;
+      record_strobe <= evt_record;
+      if (sync_strobe) begin
         subframes <= subframes + 16'd1;
-      end
-      if (evt_point) begin
-        points <= points + 32'd1;
       end
       if (evt_underrun && (underruns != 16'hFFFF)) begin
         underruns <= underruns + 16'd1;
       end
-      if (evt_record) begin
-        records <= records + 32'd1;
+      if (point_strobe) begin
+        points_low      <= points_low + 16'd1;
+        points_low_full <= points_low == 16'hFFFE;
+        if (points_low_full) begin
+          points_high <= points_high + 16'd1;
+        end
+      end
+      if (record_strobe) begin
+        records_low      <= records_low + 16'd1;
+        records_low_full <= records_low == 16'hFFFE;
+        if (records_low_full) begin
+          records_high <= records_high + 16'd1;
+        end
       end
     end
   end
+
+  assign points  = {points_high, points_low};
+  assign records = {records_high, records_low};
 
   // ==================================================================
   // Read data and response
@@ -250,7 +285,7 @@ module sched_regs #(
       INT_STATUS: read_data = {29'd0, int_status};
       INT_ENABLE: read_data = {29'd0, int_enable};
       START:      read_data = {18'd0, start_el, 1'b0, start_az};
-      LIMITS:     read_data = {14'd0, acc_az, 5'd0, max_el_step, 4'd0, max_az_step};
+      LIMITS:     read_data = {13'd0, acc_az, 5'd0, max_el_step, 4'd0, max_az_step};
       WEIGHTS:    read_data = {20'd0, step_weight, 4'd0, age_weight};
       DWELL:      read_data = {8'd0, threshold, dwell_high, dwell_low};
       POWER:      read_data = {16'd0, power_high, power_low};

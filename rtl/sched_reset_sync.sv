@@ -19,7 +19,14 @@ module sched_reset_sync (
     end
   end
 
-  // Scan drives the reset port straight to the flops
-  assign rst_n_out = scan_mode ? rst_n_in : stage[1];
+  // Scan drives the reset port straight to the flops. The choice is the
+  // kit's multiplexer cell, because a choice built of gates may glitch
+  // when the select and an input change together.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage[1]),
+    .A1 (rst_n_in),
+    .S  (scan_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule

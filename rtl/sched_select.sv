@@ -1,63 +1,43 @@
 // ====================================================================
-// sched_select.sv : best candidate of one window row
+// sched_select.sv : best of several ranked keys
 // ====================================================================
 
 module sched_select #(
-  parameter int COLUMNS = 8
+  parameter int ENTRIES = 8
 ) (
-  input  logic [12*COLUMNS-1:0]          scores,
-  input  logic [COLUMNS-1:0]             legal,
-  input  logic [COLUMNS-1:0]             high,
-  output logic [11:0]                    best_score,
-  output logic                           best_legal,
-  output logic                           best_high,
-  output logic [$clog2(COLUMNS)-1:0]     best_column
+  input  logic [13*ENTRIES-1:0] keys,
+  output logic [ENTRIES-1:0]    winner
 );
 
-  localparam int LEVELS = $clog2(COLUMNS);
-  localparam int LEAVES = 1 << LEVELS;
+  // Each key is unsigned, legal bit on top and the score in offset binary
+  // below, so an illegal entry never beats a legal one. Every pair is
+  // compared at once and an entry wins when it beats all lower entries and
+  // no higher entry beats it, so ties go to the lower entry.
+  logic later_wins [ENTRIES][ENTRIES];
 
-  // Each entry is ranked by one unsigned key, legal bit on top and the
-  // score in offset binary below, so an illegal entry never beats a legal one.
-  logic [12:0]         node_key    [LEAVES];
-  logic                node_high   [LEAVES];
-  logic [LEVELS-1:0]   node_column [LEAVES];
-
-  // Pairwise tree, lower column on the left
-  // The right entry wins only when strictly better, so ties go to the
-  // lower column.
   always_comb begin
-    logic right_wins;
-    for (int leaf = 0; leaf < LEAVES; leaf++) begin
-      if (leaf < COLUMNS) begin
-        node_key[leaf]  = {legal[leaf], ~scores[12*leaf + 11], scores[12*leaf +: 11]};
-        node_high[leaf] = high[leaf];
-      end else begin
-        node_key[leaf]  = 13'd0;
-        node_high[leaf] = 1'b0;
-      end
-      node_column[leaf] = LEVELS'(leaf);
-    end
-
-    for (int level = 0; level < LEVELS; level++) begin
-      for (int pair = 0; pair < (LEAVES >> (level + 1)); pair++) begin
-        right_wins = node_key[2*pair+1] > node_key[2*pair];
-        if (right_wins) begin
-          node_key[pair]    = node_key[2*pair+1];
-          node_high[pair]   = node_high[2*pair+1];
-          node_column[pair] = node_column[2*pair+1];
+    for (int lower = 0; lower < ENTRIES; lower++) begin
+      for (int upper = 0; upper < ENTRIES; upper++) begin
+        if (upper > lower) begin
+          later_wins[lower][upper] = keys[13*upper +: 13] > keys[13*lower +: 13];
         end else begin
-          node_key[pair]    = node_key[2*pair];
-          node_high[pair]   = node_high[2*pair];
-          node_column[pair] = node_column[2*pair];
+          later_wins[lower][upper] = 1'b0;
         end
       end
     end
   end
 
-  assign best_score  = {~node_key[0][11], node_key[0][10:0]};
-  assign best_legal  = node_key[0][12];
-  assign best_high   = node_high[0];
-  assign best_column = node_column[0];
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      winner[entry] = 1'b1;
+      for (int other = 0; other < ENTRIES; other++) begin
+        if (other < entry) begin
+          winner[entry] = winner[entry] & later_wins[other][entry];
+        end else if (other > entry) begin
+          winner[entry] = winner[entry] & ~later_wins[entry][other];
+        end
+      end
+    end
+  end
 
 endmodule

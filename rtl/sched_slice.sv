@@ -3,7 +3,8 @@
 // ====================================================================
 
 module sched_slice #(
-  parameter int COLUMNS = 8
+  parameter int COLUMNS = 8,
+  parameter int SLICE   = 0
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -12,7 +13,7 @@ module sched_slice #(
   input  logic                          clear_a,
   input  logic                          clear_b,
   input  logic [7:0]                    clear_addr,
-  input  logic [5:1]                    phase,
+  input  logic [7:1]                    phase,
   input  logic                          plan_men,
   input  logic [7:0]                    plan_addr,
   input  logic [2:0]                    rotate,
@@ -20,19 +21,26 @@ module sched_slice #(
   input  logic [8*COLUMNS-1:0]          column_cost,
   input  logic                          row_legal,
   input  logic [7:0]                    row_cost,
-  input  logic [4*COLUMNS-1:0]          ages,
-  input  logic [3:0]                    age_weight,
+  input  logic [8*COLUMNS-1:0]          age_terms,
   input  logic [7:0]                    threshold,
+  input  logic [4*COLUMNS-1:0]          column_word0,
   input  logic                          cmd_valid,
   input  logic [3:0]                    cmd_group,
   input  logic [3:0]                    cmd_word,
   input  logic [7:0]                    cmd_mask,
   input  logic [7:0]                    cmd_prio,
-  output logic [11:0]                   best_score,
-  output logic                          best_legal,
+  output logic [12:0]                   best_key,
   output logic                          best_high,
-  output logic [$clog2(COLUMNS)-1:0]    best_column
+  output logic [$clog2(COLUMNS)-1:0]    best_column,
+  output logic [3:0]                    best_word0,
+  input  logic [51:0]                   row_keys,
+  input  logic [15:0]                   row_words,
+  input  logic [1:0]                    window_base,
+  input  logic [29:0]                   row_origin,
+  input  logic [3:0]                    fallback_word0
 );
+
+  localparam int COLUMN_BITS = $clog2(COLUMNS);
 
   // ------------------------------------------------------------------
   // Read-modify-write of the build copy
@@ -87,17 +95,18 @@ module sched_slice #(
   logic [63:0] write_data;
   logic [63:0] write_mask;
   logic        clearing;
+  logic [7:0]  plan_address;
 
   assign build_men  = rmw_read | rmw_write;
   assign build_addr = rmw_write ? rmw_addr : {cmd_group, cmd_word};
 
   assign men_a  = clear_a | (plan_b ? build_men : plan_men);
   assign wen_a  = clear_a | (plan_b & rmw_write);
-  assign addr_a = clear_a ? clear_addr : (plan_b ? build_addr : plan_addr);
+  assign addr_a = clear_a ? clear_addr : (plan_b ? build_addr : plan_address);
 
   assign men_b  = clear_b | (plan_b ? plan_men : build_men);
   assign wen_b  = clear_b | (~plan_b & rmw_write);
-  assign addr_b = clear_b ? clear_addr : (plan_b ? plan_addr : build_addr);
+  assign addr_b = clear_b ? clear_addr : (plan_b ? plan_address : build_addr);
 
   // Bytewise maximum lanes
   assign build_q = plan_b ? q_a : q_b;
@@ -156,7 +165,7 @@ module sched_slice #(
   logic        word0_clk;
   logic        word1_clk;
   logic [63:0] word0;
-  logic [63:0] word1;
+  logic [2:0]  rotate_copy;
 
   assign plan_q = plan_b ? q_b : q_a;
 
@@ -175,26 +184,41 @@ module sched_slice #(
   );
 
   always_ff @(posedge word0_clk) begin
-    word0 <= plan_q;
-  end
-
-  always_ff @(posedge word1_clk) begin
-    word1 <= plan_q;
+    word0       <= plan_q;
+    rotate_copy <= rotate;
   end
 
   // ------------------------------------------------------------------
   // Window row, rotated by the origin within its word
   // ------------------------------------------------------------------
 
-  logic [127:0]           word_pair;
-  logic [8*COLUMNS-1:0]   window;
-  logic                   window_clk;
+  // The row is rotated as the second word arrives, so the window register
+  // replaces a register of that word and the next cycle holds only the
+  // score arithmetic.
+  logic [127:0]         word_pair;
+  logic [8*COLUMNS-1:0] window_next;
+  logic [8*COLUMNS-1:0] window;
+  logic                 window_clk;
 
-  assign word_pair = {word1, word0};
+  assign word_pair = {plan_q, word0};
 
   always_comb begin
     for (int column = 0; column < COLUMNS; column++) begin
-      window[8*column +: 8] = word_pair[8*(4'(rotate) + 4'(column)) +: 8];
+      window_next[8*column +: 8] = word_pair[8*(4'(rotate_copy) + 4'(column)) +: 8];
+    end
+  end
+
+  // Local copies of the planner's tables
+  // They are taken a cycle before use, so the wires from the planner stay
+  // out of the score cycles.
+  logic [9*COLUMNS-1:0] cost_copy;
+  logic [COLUMNS-1:0]   legal_copy;
+
+  always_ff @(posedge word1_clk) begin
+    window <= window_next;
+    for (int column = 0; column < COLUMNS; column++) begin
+      cost_copy[9*column +: 9] <= {1'b0, column_cost[8*column +: 8]} + {1'b0, row_cost};
+      legal_copy[column]       <= column_legal[column] & row_legal;
     end
   end
 
@@ -209,28 +233,22 @@ module sched_slice #(
   // Scores
   // ------------------------------------------------------------------
 
-  logic [12*COLUMNS-1:0] score_next;
-  logic [COLUMNS-1:0]    legal_next;
+  logic [13*COLUMNS-1:0] partial_next;
   logic [COLUMNS-1:0]    high_next;
-  logic [12*COLUMNS-1:0] scores;
+  logic [13*COLUMNS-1:0] partials;
   logic [COLUMNS-1:0]    legal;
   logic [COLUMNS-1:0]    high;
   logic                  score_clk;
 
   for (genvar column = 0; column < COLUMNS; column++) begin : g_scorer
     sched_scorer u_scorer (
-      .window_clk   (window_clk),
-      .prio         (window[8*column +: 8]),
-      .column_cost  (column_cost[8*column +: 8]),
-      .row_cost     (row_cost),
-      .threshold    (threshold),
-      .age          (ages[4*column +: 4]),
-      .age_weight   (age_weight),
-      .column_legal (column_legal[column]),
-      .row_legal    (row_legal),
-      .score        (score_next[12*column +: 12]),
-      .legal        (legal_next[column]),
-      .high         (high_next[column])
+      .window_clk (window_clk),
+      .prio       (window[8*column +: 8]),
+      .cost       (cost_copy[9*column +: 9]),
+      .threshold  (threshold),
+      .age_term   (age_terms[8*column +: 8]),
+      .partial    (partial_next[13*column +: 13]),
+      .high       (high_next[column])
     );
   end
 
@@ -242,32 +260,53 @@ module sched_slice #(
   );
 
   always_ff @(posedge score_clk) begin
-    scores <= score_next;
-    legal  <= legal_next;
-    high   <= high_next;
+    partials <= partial_next;
+    legal    <= legal_copy;
+    high     <= high_next;
   end
 
   // ------------------------------------------------------------------
   // Best of the row
   // ------------------------------------------------------------------
 
-  logic [11:0]                  select_score;
-  logic                         select_legal;
+  logic [13*COLUMNS-1:0]        candidate_keys;
+  logic [COLUMNS-1:0]           candidate_wins;
+  logic [12:0]                  select_key;
   logic                         select_high;
-  logic [$clog2(COLUMNS)-1:0]   select_column;
+  logic [COLUMN_BITS-1:0]       select_column;
+  logic [3:0]                   select_word0;
   logic                         best_clk;
 
+  // Two's complement in 12 bits covers -450 to 1245
+  always_comb begin
+    logic [11:0] score;
+    for (int column = 0; column < COLUMNS; column++) begin
+      score[7:0]  = partials[13*column +: 8];
+      score[11:8] = partials[13*column + 9 +: 4] + 4'(partials[13*column + 8]);
+      candidate_keys[13*column +: 13] = {legal[column], ~score[11], score[10:0]};
+    end
+  end
+
   sched_select #(
-    .COLUMNS (COLUMNS)
+    .ENTRIES (COLUMNS)
   ) u_select (
-    .scores      (scores),
-    .legal       (legal),
-    .high        (high),
-    .best_score  (select_score),
-    .best_legal  (select_legal),
-    .best_high   (select_high),
-    .best_column (select_column)
+    .keys   (candidate_keys),
+    .winner (candidate_wins)
   );
+
+  // The bank word of the winner's next window goes along with its key
+  always_comb begin
+    select_key    = 13'd0;
+    select_high   = 1'b0;
+    select_column = '0;
+    select_word0  = 4'd0;
+    for (int column = 0; column < COLUMNS; column++) begin
+      select_key    = select_key    | ({13{candidate_wins[column]}} & candidate_keys[13*column +: 13]);
+      select_high   = select_high   | (candidate_wins[column] & high[column]);
+      select_column = select_column | ({COLUMN_BITS{candidate_wins[column]}} & COLUMN_BITS'(column));
+      select_word0  = select_word0  | ({4{candidate_wins[column]}} & column_word0[4*column +: 4]);
+    end
+  end
 
   sched_clock_gate u_best_gate (
     .clk         (clk),
@@ -277,10 +316,76 @@ module sched_slice #(
   );
 
   always_ff @(posedge best_clk) begin
-    best_score  <= select_score;
-    best_legal  <= select_legal;
+    best_key    <= select_key;
     best_high   <= select_high;
     best_column <= select_column;
+    best_word0  <= select_word0;
   end
+
+  // ------------------------------------------------------------------
+  // Own copy of the four row bests
+  // ------------------------------------------------------------------
+
+  // Every unit that drives a macro address makes the choice of four from
+  // its own copy, so the last cycle of a decision has no long wires.
+  logic        copy_clk;
+  logic [1:0]  source       [4];
+  logic [12:0] copy_key     [4];
+  logic [7:0]  copy_address [5];
+
+  function automatic logic [3:0] row_group(input logic [5:0] origin);
+    row_group = origin[5:2] + 4'(4'(SLICE) < 4'(origin[1:0]));
+  endfunction
+
+  // Slice s serves window row (s - el0) mod 4
+  always_comb begin
+    for (int row = 0; row < 4; row++) begin
+      source[row] = window_base + 2'(row);
+    end
+  end
+
+  sched_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (phase[6]),
+    .test_enable (scan_mode),
+    .gclk        (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    for (int row = 0; row < 4; row++) begin
+      copy_key[row]     <= row_keys[13*source[row] +: 13];
+      copy_address[row] <= {row_group(row_origin[6*row +: 6]), row_words[4*source[row] +: 4]};
+    end
+    copy_address[4] <= {row_group(row_origin[24 +: 6]), fallback_word0};
+  end
+
+  // ------------------------------------------------------------------
+  // Choice of four and next bank word
+  // ------------------------------------------------------------------
+
+  logic [3:0] row_wins;
+  logic       any_legal;
+  logic [4:0] row_hot;
+  logic [7:0] next_address;
+
+  sched_select #(
+    .ENTRIES (4)
+  ) u_choice (
+    .keys   ({copy_key[3], copy_key[2], copy_key[1], copy_key[0]}),
+    .winner (row_wins)
+  );
+
+  assign any_legal = copy_key[0][12] | copy_key[1][12] | copy_key[2][12] | copy_key[3][12];
+  assign row_hot   = {~any_legal, row_wins & {4{any_legal}}};
+
+  always_comb begin
+    next_address = 8'd0;
+    for (int row = 0; row < 5; row++) begin
+      next_address = next_address | ({8{row_hot[row]}} & copy_address[row]);
+    end
+  end
+
+  // The macros' own input registers hold the next decision's first word
+  assign plan_address = phase[7] ? next_address : plan_addr;
 
 endmodule
