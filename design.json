@@ -27,11 +27,13 @@
   "more_resets": [{"port": "rst_apb_n", "active": "low", "sync": false}],
   "bench": {
     "top": "sched_tb",
-    "files": ["model/sched_model.sv", "tb/sched_tb.sv"],
+    "files": ["model/sched_model.sv", "tb/sched_check.sv", "tb/sched_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 20,
+    "plusargs": ["+test=workload", "+test=mixed +seed=1", "+test=mixed +seed=2", "+test=window",
+                 "+test=edges", "+test=sync", "+test=queue", "+test=regs", "+test=reset_core",
+                 "+test=reset_apb", "+test=reset_both +seed=3"]
   },
   "spec": "doc/interface.rst",
   "model": "model/sched_model.sv",
