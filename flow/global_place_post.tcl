@@ -1,0 +1,6 @@
+# ====================================================================
+# global_place_post.tcl : spares, then scan chains, after placement
+# ====================================================================
+
+source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]

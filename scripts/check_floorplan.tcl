@@ -1,0 +1,609 @@
+# ====================================================================
+# check_floorplan.tcl : floorplan, pins, spares and scan chains
+# ====================================================================
+
+set failures 0
+proc verdict { ok name detail } {
+  if { !$ok } {
+    incr ::failures
+  }
+  puts [format "%-4s  %-22s %s" [expr { $ok ? "PASS" : "FAIL" }] $name $detail]
+}
+
+foreach name {CHECK_FLOORPLAN_DEF CHECK_PLACED_DEF CHECK_CONFIG CHECK_LEFS} {
+  if { ![info exists ::env($name)] || $::env($name) == "" } {
+    puts "FAIL  setup                  $name is not set"
+    exit 1
+  }
+}
+foreach file [concat $::env(CHECK_FLOORPLAN_DEF) $::env(CHECK_PLACED_DEF) $::env(CHECK_CONFIG) \
+                $::env(CHECK_LEFS)] {
+  if { ![file readable $file] } {
+    puts "FAIL  setup                  $file cannot be read"
+    exit 1
+  }
+}
+
+# ------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------
+set util_tolerance    1.0
+set min_gap           1.0
+set spare_reach       100.0
+set max_chain         600
+set chain_count       10
+set apb_chain         9
+set bank_master       RM_IHPSG13_1P_256x64_c2_bm_bist
+set signal_layers     {Metal1 Metal2 Metal3 Metal4 Metal5}
+set pin_layers        {Metal2 Metal3 Metal4 Metal5}
+set spare_recipe {
+  sg13g2_nand2_1    2
+  sg13g2_nor2_1     2
+  sg13g2_inv_1      2
+  sg13g2_mux2_1     2
+  sg13g2_xor2_1     1
+  sg13g2_and2_1     1
+  sg13g2_or2_1      1
+  sg13g2_a21oi_1    1
+  sg13g2_sdfrbpq_1  2
+}
+set pin_edges {
+  trk_*       west
+  path_*      east
+  apb_*       north
+  clk_apb     north
+  rst_apb_n   north
+  scan_*      south
+  clk_core    south
+  rst_core_n  south
+}
+
+# Settings from the flow configuration
+set settings [dict create]
+set config [open $::env(CHECK_CONFIG)]
+foreach line [split [read $config] \n] {
+  if { [regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value] } {
+    dict set settings $key $value
+  }
+}
+close $config
+
+proc setting { name } {
+  if { ![dict exists $::settings $name] } {
+    verdict 0 settings "$name is not set in $::env(CHECK_CONFIG)"
+    return ""
+  }
+  return [dict get $::settings $name]
+}
+
+# ------------------------------------------------------------------
+# Geometry helpers, in microns
+# ------------------------------------------------------------------
+proc load_def { def } {
+  if { [[ord::get_db] getChip] != "NULL" } {
+    odb::dbChip_destroy [[ord::get_db] getChip]
+  }
+  read_def $def
+  set ::block [ord::get_db_block]
+  set ::dbu [$::block getDbUnitsPerMicron]
+}
+
+proc um { value } {
+  return [expr { double($value) / $::dbu }]
+}
+
+proc box_um { box } {
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# Area of a union of boxes, clipped to a window
+proc union_area { boxes window } {
+  lassign $window wx1 wy1 wx2 wy2
+  set xs [list $wx1 $wx2]
+  set ys [list $wy1 $wy2]
+  set clipped {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set x1 [expr { max($x1, $wx1) }]
+    set y1 [expr { max($y1, $wy1) }]
+    set x2 [expr { min($x2, $wx2) }]
+    set y2 [expr { min($y2, $wy2) }]
+    if { $x2 <= $x1 || $y2 <= $y1 } {
+      continue
+    }
+    lappend clipped [list $x1 $y1 $x2 $y2]
+    lappend xs $x1 $x2
+    lappend ys $y1 $y2
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set area 0.0
+  for { set i 0 } { $i < [llength $xs] - 1 } { incr i } {
+    for { set j 0 } { $j < [llength $ys] - 1 } { incr j } {
+      set cx [expr { ([lindex $xs $i] + [lindex $xs [expr { $i + 1 }]]) / 2 }]
+      set cy [expr { ([lindex $ys $j] + [lindex $ys [expr { $j + 1 }]]) / 2 }]
+      foreach box $clipped {
+        lassign $box x1 y1 x2 y2
+        if { $cx > $x1 && $cx < $x2 && $cy > $y1 && $cy < $y2 } {
+          set area [expr { $area + ([lindex $xs [expr { $i + 1 }]] - [lindex $xs $i])
+                           * ([lindex $ys [expr { $j + 1 }]] - [lindex $ys $j]) }]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
+proc is_spare { inst } {
+  return [string match spare_* [$inst getName]]
+}
+
+proc std_cells { } {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    set type [[$inst getMaster] getType]
+    if { [[$inst getMaster] isBlock] || [string match *FILL* $type] || [string match *TAP* $type] } {
+      continue
+    }
+    lappend cells $inst
+  }
+  return $cells
+}
+
+proc cell_area { cells } {
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr { $area + [um [$master getWidth]] * [um [$master getHeight]] }]
+  }
+  return $area
+}
+
+# Core less macros and placement blockages
+proc free_area { } {
+  set core [box_um [$::block getCoreArea]]
+  set taken {}
+  foreach inst [$::block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend taken [box_um [$inst getBBox]]
+    }
+  }
+  foreach blockage [$::block getBlockages] {
+    if { ![$blockage isSoft] } {
+      lappend taken [box_um [$blockage getBBox]]
+    }
+  }
+  lassign $core x1 y1 x2 y2
+  return [expr { ($x2 - $x1) * ($y2 - $y1) - [union_area $taken $core] }]
+}
+
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+
+# ------------------------------------------------------------------
+# Settings of the flow
+# ------------------------------------------------------------------
+set low [setting MIN_ROUTING_LAYER]
+set high [setting MAX_ROUTING_LAYER]
+verdict [expr { $low == [lindex $signal_layers 0] && $high == [lindex $signal_layers end] }] \
+  routing-layers "signal layers $low to $high, required [lindex $signal_layers 0] to [lindex $signal_layers end]"
+set io_layers [concat [setting IO_PLACER_H] [setting IO_PLACER_V]]
+set outside {}
+foreach layer $io_layers {
+  if { [lsearch $pin_layers $layer] < 0 } {
+    lappend outside $layer
+  }
+}
+verdict [expr { [llength $io_layers] > 0 && $outside == {} }] pin-layer-settings \
+  "pin layers $io_layers"
+set target_util [expr { 100.0 * [setting SCHED_UTILIZATION] }]
+set spare_share [setting SCHED_SPARE_SHARE]
+
+# ------------------------------------------------------------------
+# Utilization at the floorplan
+# ------------------------------------------------------------------
+load_def $::env(CHECK_FLOORPLAN_DEF)
+set floorplan_area [cell_area [std_cells]]
+set floorplan_free [free_area]
+set floorplan_util [expr { 100.0 * $floorplan_area * (1.0 + $spare_share) / $floorplan_free }]
+verdict [expr { abs($floorplan_util - $target_util) <= $util_tolerance }] utilization \
+  [format "%.2f %% with spares (cells %.0f um2, free %.0f um2), target %.1f +- %.1f %%" \
+    $floorplan_util $floorplan_area $floorplan_free $target_util $util_tolerance]
+
+# ------------------------------------------------------------------
+# Placed design
+# ------------------------------------------------------------------
+load_def $::env(CHECK_PLACED_DEF)
+set cells [std_cells]
+set unplaced 0
+foreach inst $cells {
+  if { ![$inst isPlaced] } {
+    incr unplaced
+  }
+}
+verdict [expr { $unplaced == 0 && [llength $cells] > 0 }] placed \
+  "[llength $cells] cells, $unplaced not placed"
+puts [format "INFO  %-22s %.2f %% of the free core" placed-utilization \
+  [expr { 100.0 * [cell_area $cells] / [free_area] }]]
+
+# macros
+set macros {}
+foreach inst [$::block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macros $inst
+  }
+}
+set tight {}
+foreach first $macros {
+  foreach second $macros {
+    if { [string compare [$first getName] [$second getName]] >= 0 } {
+      continue
+    }
+    lassign [box_um [$first getBBox]] ax1 ay1 ax2 ay2
+    lassign [box_um [$second getBBox]] bx1 by1 bx2 by2
+    set gap [expr { max($bx1 - $ax2, $ax1 - $bx2, $by1 - $ay2, $ay1 - $by2) }]
+    if { $gap < $min_gap - 1e-6 } {
+      lappend tight [format "%s and %s %.2f um" [$first getName] [$second getName] $gap]
+    }
+  }
+}
+verdict [expr { [llength $macros] == 10 && $tight == {} }] macro-gaps \
+  "[llength $macros] macros, [llength $tight] pairs under $min_gap um [lrange $tight 0 2]"
+
+set intruders {}
+set grid [dict create]
+foreach inst $macros {
+  lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+  set reach [list [expr { $x1 - $min_gap }] [expr { $y1 - $min_gap }] \
+    [expr { $x2 + $min_gap }] [expr { $y2 + $min_gap }]]
+  foreach cell $cells {
+    lassign [box_um [$cell getBBox]] cx1 cy1 cx2 cy2
+    lassign $reach rx1 ry1 rx2 ry2
+    if { $cx1 < $rx2 && $cx2 > $rx1 && $cy1 < $ry2 && $cy2 > $ry1 } {
+      lappend intruders "[$cell getName] at [$inst getName]"
+    }
+  }
+}
+verdict [expr { $intruders == {} }] keep-outs \
+  "[llength $intruders] cells within $min_gap um of a macro [lrange $intruders 0 2]"
+
+# bank column: A banks R0 over B banks MX in each slice
+set wrong {}
+set banks [dict create]
+foreach inst $macros {
+  set name [$inst getName]
+  if { [[$inst getMaster] getName] != $bank_master } {
+    continue
+  }
+  if { ![regexp {slice\D{0,3}(\d)} $name -> slice] || ![regexp -nocase {bank_?([ab])[^a-z]} "$name." -> bank] } {
+    lappend wrong "$name unnamed"
+    continue
+  }
+  set bank [string tolower $bank]
+  dict set banks $slice $bank $inst
+  set want [expr { $bank == "a" ? "R0" : "MX" }]
+  if { [$inst getOrient] != $want } {
+    lappend wrong "$name [$inst getOrient]"
+  }
+}
+dict for { slice pair } $banks {
+  if { ![dict exists $pair a] || ![dict exists $pair b] } {
+    lappend wrong "slice $slice incomplete"
+    continue
+  }
+  lassign [box_um [[dict get $pair a] getBBox]] ax1 ay1
+  lassign [box_um [[dict get $pair b] getBBox]] bx1 by1 bx2 by2
+  if { $ay1 <= $by2 || abs($ax1 - $bx1) > 1e-3 } {
+    lappend wrong "slice $slice A not above B"
+  }
+}
+verdict [expr { [dict size $banks] == 4 && $wrong == {} }] macro-orientation \
+  "[dict size $banks] slices [lrange $wrong 0 3]"
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+lassign [box_um [$::block getDieArea]] die_x1 die_y1 die_x2 die_y2
+set column_x2 $die_x1
+foreach inst $macros {
+  if { [[$inst getMaster] getName] == $bank_master } {
+    set column_x2 [expr { max($column_x2, [lindex [box_um [$inst getBBox]] 2]) }]
+  }
+}
+set misplaced {}
+set checked 0
+foreach bterm [$::block getBTerms] {
+  set name [$bterm getName]
+  set sig [[$bterm getNet] getSigType]
+  if { $sig == "POWER" || $sig == "GROUND" } {
+    continue
+  }
+  set edge ""
+  foreach { pattern side } $pin_edges {
+    if { [string match $pattern $name] } {
+      set edge $side
+      break
+    }
+  }
+  set pins [$bterm getBPins]
+  if { $edge == "" || [llength $pins] == 0 } {
+    lappend misplaced "$name unassigned"
+    continue
+  }
+  incr checked
+  foreach bpin $pins {
+    foreach box [$bpin getBoxes] {
+      lassign [box_um $box] x1 y1 x2 y2
+      set layer [[$box getTechLayer] getName]
+      set at [dict create west [expr { abs($x1 - $die_x1) < 1e-3 }] east [expr { abs($x2 - $die_x2) < 1e-3 }] \
+        south [expr { abs($y1 - $die_y1) < 1e-3 }] north [expr { abs($y2 - $die_y2) < 1e-3 }]]
+      if { ![dict get $at $edge] } {
+        lappend misplaced "$name not on the $edge edge"
+      } elseif { [lsearch $pin_layers $layer] < 0 } {
+        lappend misplaced "$name on $layer"
+      } elseif { $edge == "north" && $x1 < $column_x2 } {
+        lappend misplaced "$name west of the column"
+      } elseif { $edge == "west" && abs(($y1 + $y2) / 2 - ($die_y1 + $die_y2) / 2) > ($die_y2 - $die_y1) / 6 } {
+        lappend misplaced "$name off mid height"
+      }
+    }
+  }
+}
+verdict [expr { $checked > 0 && $misplaced == {} }] pin-sides \
+  "$checked ports, [llength $misplaced] misplaced [lrange $misplaced 0 3]"
+
+# supply pins on TopMetal1, nothing on TopMetal2
+set supply_layers {}
+foreach net [$::block getNets] {
+  if { ![$net isSpecial] } {
+    continue
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict incr supply_layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if { ![$sbox isVia] && [[$sbox getTechLayer] getName] == "TopMetal2" } {
+        dict incr supply_layers TopMetal2-wire
+      }
+    }
+  }
+}
+verdict [expr { [dict keys $supply_layers] == {TopMetal1} }] supply-pins \
+  "supply pin shapes by layer: $supply_layers"
+
+# ------------------------------------------------------------------
+# Spare clusters
+# ------------------------------------------------------------------
+set clusters [dict create]
+foreach inst $cells {
+  if { [regexp {^(spare_\d+)_} [$inst getName] -> cluster] } {
+    dict lappend clusters $cluster $inst
+  }
+}
+set short {}
+set centres {}
+set spare_area 0.0
+dict for { cluster members } $clusters {
+  set counts [dict create]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $members {
+    dict incr counts [[$inst getMaster] getName]
+    lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+    set sum_x [expr { $sum_x + ($x1 + $x2) / 2 }]
+    set sum_y [expr { $sum_y + ($y1 + $y2) / 2 }]
+  }
+  set spare_area [expr { $spare_area + [cell_area $members] }]
+  lappend centres [list [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]]
+  foreach { master count } $spare_recipe {
+    if { ![dict exists $counts $master] || [dict get $counts $master] < $count } {
+      lappend short "$cluster lacks $master"
+    }
+  }
+}
+verdict [expr { [dict size $clusters] > 0 && $short == {} }] spare-clusters \
+  "[dict size $clusters] clusters [lrange $short 0 2]"
+verdict [expr { $spare_area >= $spare_share * $floorplan_area }] spare-area \
+  [format "%.0f um2, %.2f %% of the floorplan cell area, required %.0f %%" $spare_area \
+    [expr { 100.0 * $spare_area / max(1.0, $floorplan_area) }] [expr { 100.0 * $spare_share }]]
+
+set farthest 0.0
+set far_cell ""
+foreach inst $cells {
+  if { [is_spare $inst] } {
+    continue
+  }
+  lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+  set x [expr { ($x1 + $x2) / 2 }]
+  set y [expr { ($y1 + $y2) / 2 }]
+  set nearest 1e30
+  foreach centre $centres {
+    set distance [expr { hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y) }]
+    if { $distance < $nearest } {
+      set nearest $distance
+    }
+  }
+  if { $nearest > $farthest } {
+    set farthest $nearest
+    set far_cell [$inst getName]
+  }
+}
+if { [llength $centres] == 0 } {
+  verdict 0 spare-reach "no spare cluster"
+} else {
+  verdict [expr { $farthest <= $spare_reach }] spare-reach \
+    [format "farthest cell %.1f um from a cluster (%s), limit %.0f um" $farthest $far_cell $spare_reach]
+}
+
+# ------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------
+proc net_driver { net } {
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] == "INPUT" } {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [list pin $iterm]
+    }
+  }
+  return {}
+}
+
+proc single_input { inst } {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend inputs $iterm
+    }
+  }
+  return [expr { [llength $inputs] == 1 ? [lindex $inputs 0] : "" }]
+}
+
+proc clock_of { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  for { set depth 0 } { $depth < 32 && $net != "NULL" } { incr depth } {
+    lassign [net_driver $net] kind driver
+    if { $kind == "port" } {
+      return $driver
+    }
+    if { $kind != "pin" } {
+      return ""
+    }
+    set gate [$driver getInst]
+    if { [[$gate getMaster] findMTerm GCLK] != "NULL" } {
+      set net [[$gate findITerm CLK] getNet]
+    } elseif { [single_input $gate] != "" } {
+      set net [[single_input $gate] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc is_scan_flop { inst } {
+  return [expr { [[$inst getMaster] findMTerm SCD] != "NULL" }]
+}
+
+# Scan data pins and scan outputs behind a net, through buffers
+proc scan_loads { net } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [[$iterm getMTerm] getName] == "SCD" && [is_scan_flop $inst] } {
+      lappend found [list flop $inst]
+    } elseif { [string match *buf* [[$inst getMaster] getName]] } {
+      set out [[$inst findITerm X] getNet]
+      if { $out != "NULL" } {
+        set found [concat $found [scan_loads $out]]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] == "OUTPUT" && [string match scan_out* [$bterm getName]] } {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  return $found
+}
+
+proc data_source { inst } {
+  set net [[$inst findITerm D] getNet]
+  for { set depth 0 } { $depth < 8 && $net != "NULL" } { incr depth } {
+    lassign [net_driver $net] kind driver
+    if { $kind != "pin" } {
+      return ""
+    }
+    set source [$driver getInst]
+    if { [string match *buf* [[$source getMaster] getName]] && [single_input $source] != "" } {
+      set net [[single_input $source] getNet]
+    } else {
+      return $source
+    }
+  }
+  return ""
+}
+
+set scan_flops 0
+foreach inst $cells {
+  if { [is_scan_flop $inst] } {
+    incr scan_flops
+  }
+}
+
+set problems {}
+set lengths {}
+set stitched [dict create]
+for { set index 0 } { $index < $chain_count } { incr index } {
+  set port [$::block findBTerm "scan_in\[$index\]"]
+  if { $port == "NULL" || [$port getNet] == "NULL" } {
+    lappend problems "scan_in\[$index\] missing"
+    lappend lengths 0
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set last ""
+  set ended ""
+  set want [expr { $index == $apb_chain ? "clk_apb" : "clk_core" }]
+  while { $length <= 10000 } {
+    set loads [scan_loads $net]
+    if { [llength $loads] != 1 } {
+      lappend problems "chain $index breaks after $length flops ([llength $loads] scan loads)"
+      break
+    }
+    lassign [lindex $loads 0] kind target
+    if { $kind == "port" } {
+      set ended $target
+      break
+    }
+    if { [dict exists $stitched $target] } {
+      lappend problems "chain $index reaches [$target getName] twice"
+      break
+    }
+    dict set stitched $target $index
+    incr length
+    set last $target
+    if { [clock_of $target] != $want } {
+      lappend problems "chain $index holds [$target getName] on [clock_of $target]"
+    }
+    set net [[$target findITerm Q] getNet]
+    if { $net == "NULL" } {
+      lappend problems "chain $index stops at [$target getName]"
+      break
+    }
+  }
+  lappend lengths $length
+  if { $ended != "scan_out\[$index\]" } {
+    lappend problems "chain $index ends at '$ended'"
+  }
+  if { $last != "" && ![is_spare $last] } {
+    set source [data_source $last]
+    if { $source != "" && ([string match *tiehi* [[$source getMaster] getName]]
+         || ([is_scan_flop $source] && [clock_of $source] != [clock_of $last])) } {
+      lappend problems "chain $index ends on the synchronizer stage [$last getName]"
+    }
+  }
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+verdict [expr { $problems == {} }] scan-chains \
+  "lengths $lengths [lrange $problems 0 3]"
+verdict [expr { $longest < $max_chain }] scan-length "longest $longest, limit under $max_chain"
+verdict [expr { [dict size $stitched] == $scan_flops }] scan-coverage \
+  "[dict size $stitched] of $scan_flops scan flops in chains"
+
+puts [expr { $failures == 0 ? "floorplan check passed" : "floorplan check failed: $failures" }]
+exit [expr { $failures == 0 ? 0 : 1 }]
