@@ -54,9 +54,9 @@ gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_
     --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
     > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 sed -E -e '/^module $(DESIGN)[ (]/,/\);/{/^ *scan_out,$$/d; s/, *scan_out\);/);/}' \
-    -e 's/^( *)output (\[9:0\] )?scan_out;/\1wire \2scan_out;/' \
+    -e 's/^( *)output (\[11:0\] )?scan_out;/\1wire \2scan_out;/' \
     $(PLACED_NETLIST) > $(EQUIV_DIR)/in/$(DESIGN).v
-grep -q '^ *wire \[9:0\] scan_out;' $(EQUIV_DIR)/in/$(DESIGN).v
+grep -q '^ *wire \[11:0\] scan_out;' $(EQUIV_DIR)/in/$(DESIGN).v
 if sed -n '/^module $(DESIGN)[ (]/,/);/p' $(EQUIV_DIR)/in/$(DESIGN).v | grep -q scan_out; then \
     echo 'scan_out is still a port of the netlist copy'; exit 1; fi
 cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
