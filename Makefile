@@ -29,7 +29,7 @@ PLACED_DEF     := $(PLACE_DIR)/$(DESIGN).def
 PLACED_NETLIST := $(PLACE_DIR)/$(DESIGN).v
 EQUIV_DIR      := $(BUILD)/equiv
 
-.PHONY: all synth floorplan place equiv early ci clean FORCE
+.PHONY: all synth floorplan place place-timing equiv early check-floorplan ci clean FORCE
 all: place
 
 # ====================================================================
@@ -86,6 +86,12 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
 	rm -f $(FLOW_RESULTS)/3_*
 	$(FLOW) $(FLOW_KEEP) place
 
+# Setup repair at placement, to judge the RTL's paths before the tree
+place-timing: $(FLOW_RESULTS)/3_6_place_repair_timing.odb
+
+$(FLOW_RESULTS)/3_6_place_repair_timing.odb: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW) $(FLOW_KEEP) place_repair_timing
+
 $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOW_RESULTS)/3_place.odb
 	@mkdir -p $(PLACE_DIR)
 	$(export-placed)
@@ -99,10 +105,13 @@ $(EQUIV_DIR)/equivalent: $(PLACED_NETLIST) $(STAMP_DIR)/synth.md5
 	$(check-equivalence)
 	touch $@
 
+check-floorplan: $(PLACED_DEF)
+	scripts/check_floorplan.sh $(FLOW_RESULTS)/2_floorplan.def $(PLACED_DEF)
+
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out build/signoff/early
 
-ci: equiv early
+ci: equiv early check-floorplan
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/ci
 
 clean:

@@ -115,10 +115,10 @@ set_output_delay {*}$apb_outside -min 0.0  $apb_outputs
 # Scan ports, south edge. They are idle in functional operation and
 # get a quarter of each period, as in shift, so that the ends of the
 # chains are timed and repaired with the rest.
-set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
-set apb_scan_inputs   [get_ports {scan_in[9]}]
-set apb_scan_outputs  [get_ports {scan_out[9]}]
+set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set apb_scan_inputs   [get_ports {scan_in[11]}]
+set apb_scan_outputs  [get_ports {scan_out[11]}]
 set_input_delay  {*}$core_outside -max 1.8 $core_scan_inputs
 set_input_delay  {*}$core_outside -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 1.8 $core_scan_outputs

@@ -82,11 +82,11 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set apb_outside  [at_mean_arrival clk_apb]
 
-# Chains 0 to 8 shift in clk_core and chain 9 in clk_apb
-set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
-set apb_scan_inputs   [get_ports {scan_in[9]}]
-set apb_scan_outputs  [get_ports {scan_out[9]}]
+# Chains 0 to 10 shift in clk_core and chain 11 in clk_apb
+set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set apb_scan_inputs   [get_ports {scan_in[11]}]
+set apb_scan_outputs  [get_ports {scan_out[11]}]
 set_input_delay  {*}$core_outside -max 10.0 $core_scan_inputs
 set_input_delay  {*}$core_outside -min 0.0  $core_scan_inputs
 set_output_delay {*}$core_outside -max 10.0 $core_scan_outputs

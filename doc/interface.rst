@@ -46,8 +46,8 @@ launched on the rising edge of the clock named in the Clock column.
    ``apb_irq``         out    1      clk_apb    Interrupt, level, active high, driven by a flop
    ``scan_en``         in     1      .          Scan shift enable, 0 in functional mode
    ``scan_mode``       in     1      .          Test mode, 0 in functional mode
-   ``scan_in``         in     10     .          Scan chain inputs
-   ``scan_out``        out    10     .          Scan chain outputs
+   ``scan_in``         in     12     .          Scan chain inputs
+   ``scan_out``        out    12     .          Scan chain outputs
    ==================  =====  =====  =========  ======================================================
 
 ``trk_*`` and ``path_*`` follow the valid/ready rule. A source that raises
@@ -55,7 +55,7 @@ valid holds it and its data unchanged until the transfer. ``path_data`` is held
 stable by the block while ``path_valid`` is high and ``path_ready`` is low.
 
 In functional mode ``scan_en`` and ``scan_mode`` are 0 and ``scan_out`` is
-undefined. Chains 0 to 8 hold ``clk_core`` flops and chain 9 holds ``clk_apb``
+undefined. Chains 0 to 10 hold ``clk_core`` flops and chain 11 holds ``clk_apb``
 flops.
 
 2. Track record

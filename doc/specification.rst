@@ -52,7 +52,7 @@ There are two modes. In ``func`` both clocks run at speed with ``scan_en`` and
 ``scan_mode`` at 0. In ``shift`` both clock ports run at 25 MHz (40 ns), and
 ``scan_en`` and ``scan_mode`` are 1. Every clock gate is then enabled through
 its test input, and every SRAM is held disabled (``A_MEN`` low). Each domain
-shifts its own chains: chains 0 to 8 in ``clk_core`` and chain 9 in ``clk_apb``.
+shifts its own chains: chains 0 to 10 in ``clk_core`` and chain 11 in ``clk_apb``.
 No chain ends on the first stage of a synchronizer.
 
 3. Hierarchy
@@ -246,7 +246,7 @@ The A1 underrun term joins that OR in ``clk_core``.
 =======
 
 Every flop is a scan flop. In ``shift`` the chains are stitched by placement,
-with ``clk_apb`` flops in chain 9. Clock gates are enabled in ``scan_mode``
+with ``clk_apb`` flops in chain 11. Clock gates are enabled in ``scan_mode``
 through ``sg13g2_slgcp_1``'s test input, the reset synchronizers are bypassed,
 and the SRAMs are disabled. The scan ports stand in the RTL, with ``scan_out``
 tied low until the layout stitches the chains.

@@ -1,5 +1,5 @@
 # ====================================================================
-# scan_stitch.tcl : ten scan chains stitched by location
+# scan_stitch.tcl : twelve scan chains stitched by location
 # ====================================================================
 
 source [file join [file dirname [info script]] plan.tcl]
@@ -7,8 +7,8 @@ source [file join [file dirname [info script]] plan.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core_chains 9
-set apb_chain 9
+set core_chains 11
+set apb_chain 11
 
 # ------------------------------------------------------------------
 # Flops by clock domain

@@ -27,8 +27,8 @@ module sched #(
   output logic        apb_irq,
   input  logic        scan_en,
   input  logic        scan_mode,
-  input  logic [9:0]  scan_in,
-  output logic [9:0]  scan_out
+  input  logic [11:0] scan_in,
+  output logic [11:0] scan_out
 );
 
   localparam int COLUMNS     = CANDIDATES / 4;
@@ -185,11 +185,12 @@ module sched #(
   logic [7:0]  cmd_prio;
 
   logic        init_done;
-  logic        plan_b;
-  logic        clear_a;
-  logic        clear_b;
+  logic [3:0]  plan_b;
+  logic [3:0]  clear_a;
+  logic [3:0]  clear_b;
+  logic [31:0] clear_addr;
   logic        clear_age;
-  logic [7:0]  clear_addr;
+  logic [7:0]  age_clear_addr;
   logic        role_free;
 
   sched_ingest u_ingest (
@@ -223,8 +224,9 @@ module sched #(
     .plan_b            (plan_b),
     .clear_a           (clear_a),
     .clear_b           (clear_b),
-    .clear_age         (clear_age),
     .clear_addr        (clear_addr),
+    .clear_age         (clear_age),
+    .age_clear_addr    (age_clear_addr),
     .evt_swap_done     (evt_swap_done),
     .evt_sync_missed   (evt_sync_missed),
     .st_plan_copy      (st_plan_copy),
@@ -334,7 +336,7 @@ module sched #(
     .point_column   (pos_az[6:1]),
     .point_row      (pos_el[5:1]),
     .clear_all      (clear_age),
-    .clear_addr     (clear_addr),
+    .clear_addr     (age_clear_addr),
     .age_terms      (age_terms),
     .row_keys       (slice_key),
     .row_words      (slice_word0),
@@ -350,10 +352,10 @@ module sched #(
       .clk            (clk_core),
       .rst_n          (rst_core),
       .scan_mode      (scan_mode),
-      .plan_b         (plan_b),
-      .clear_a        (clear_a),
-      .clear_b        (clear_b),
-      .clear_addr     (clear_addr),
+      .plan_b         (plan_b[slice]),
+      .clear_a        (clear_a[slice]),
+      .clear_b        (clear_b[slice]),
+      .clear_addr     (clear_addr[8*slice +: 8]),
       .phase          (phase[7:1]),
       .plan_men       (plan_men),
       .plan_addr      (plan_addr[8*slice +: 8]),
@@ -404,6 +406,6 @@ module sched #(
   );
 
   // Chains are stitched in the layout, which rewires these outputs
-  assign scan_out = 10'd0;
+  assign scan_out = 12'd0;
 
 endmodule

@@ -106,8 +106,9 @@ module sched_apb_bridge (
 
   // An acknowledge that arrives together with the core reset state
   // still answers, with the read data the core held before its reset.
-  assign answer = pending & req & ack_seen;
-  assign refuse = pending & core_down & ~answer;
+  // Ready is given only in an access phase.
+  assign answer = pending & apb_enable & req & ack_seen;
+  assign refuse = pending & apb_enable & core_down & ~answer;
 
   always_ff @(posedge clk_apb or negedge rst_apb_n) begin
     if (!rst_apb_n) begin

@@ -207,14 +207,15 @@ module sched_regs #(
   // Counters
   // ==================================================================
 
-  // Counter strobes are registered first, which keeps the record handshake
-  // and the sync input out of the counters' cycle. Each count shows one
+  // Counter strobes are registered first, which keeps the record and point
+  // handshakes and the sync input out of the counters' cycle. Each count shows one
   // cycle after its event. POINTS and RECORDS are held in halves, with a
   // flag set one count before the low half wraps, to avoid a carry through
   // all 32 bits in one cycle.
   logic [15:0] subframes;
   logic [15:0] underruns;
   logic        sync_strobe;
+  logic        underrun_strobe;
   logic        point_strobe;
   logic        record_strobe;
   logic [15:0] points_low;
@@ -229,6 +230,7 @@ module sched_regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sync_strobe      <= 1'b0;
+      underrun_strobe  <= 1'b0;
       point_strobe     <= 1'b0;
       record_strobe    <= 1'b0;
       subframes        <= 16'd0;
@@ -241,13 +243,14 @@ module sched_regs #(
       records_low_full <= 1'b0;
     end
     else begin
-      sync_strobe   <= path_sync;
-      point_strobe  <= evt_point;
+      sync_strobe     <= path_sync;
+      underrun_strobe <= evt_underrun;
+      point_strobe    <= evt_point;
       record_strobe <= evt_record;
       if (sync_strobe) begin
         subframes <= subframes + 16'd1;
       end
-      if (evt_underrun && (underruns != 16'hFFFF)) begin
+      if (underrun_strobe && (underruns != 16'hFFFF)) begin
         underruns <= underruns + 16'd1;
       end
       if (point_strobe) begin

@@ -31,8 +31,8 @@ set util_tolerance    1.0
 set min_gap           1.0
 set spare_reach       100.0
 set max_chain         600
-set chain_count       10
-set apb_chain         9
+set chain_count       12
+set apb_chain         11
 set bank_master       RM_IHPSG13_1P_256x64_c2_bm_bist
 set signal_layers     {Metal1 Metal2 Metal3 Metal4 Metal5}
 set pin_layers        {Metal2 Metal3 Metal4 Metal5}
