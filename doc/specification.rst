@@ -250,3 +250,98 @@ with ``clk_apb`` flops in chain 11. Clock gates are enabled in ``scan_mode``
 through ``sg13g2_slgcp_1``'s test input, the reset synchronizers are bypassed,
 and the SRAMs are disabled. The scan ports stand in the RTL, with ``scan_out``
 tied low until the layout stitches the chains.
+
+10. Size
+========
+
+The window size is set by ``CANDIDATES``, which the trial synthesis chose
+against the planned size of about 31,000 cells. The counts in the table below
+are the synthesized cells by unit, buffers and ties aside.
+
+.. table:: Cells by window size
+
+   ==============  =======  ============================================
+   ``CANDIDATES``  Cells    Run
+   ==============  =======  ============================================
+   32              24,653   First RTL, trial synthesis (runs, record 1)
+   36              27,821   First RTL at 36 (runs, record 1)
+   36              31,879   RTL with the loop stages of record 3
+   ==============  =======  ============================================
+
+The design is built at 36, the nearest to 31,000 within the supported range.
+The later growth is timing logic of the loop (the local four-way compares and
+the all-pairs best of the row). The flat netlist holds 34,475 cells with
+buffers, 5,287 of them flops, and 540,846 um2 of standard cells.
+
+11. Floorplan
+=============
+
+The outline comes from the measured cell area. Utilization is the
+standard-cell area, spare cells included, over the core less the macros, their
+keep-outs and the seams. It is set to 56% with the scan-inserted netlist, at
+an aspect ratio of 1.3. The derivation is given in the table below, from the
+floorplan run of record 4.
+
+.. table:: Outline
+
+   ==========================================  ===============================
+   Item                                        Value
+   ==========================================  ===============================
+   Scan-inserted cells S, with one tie a pin   656,392 um2
+   Spare cells, 4% of S                        26,256 um2
+   Macros, keep-outs and seams                 949,552 um2
+   Core, width by height                       1,677.60 x 1,292.76 um (1.30)
+   Die, width by height                        1,697.76 x 1,315.44 um
+   Die area                                    2.233 mm2
+   Utilization at the floorplan                55.97%
+   ==========================================  ===============================
+
+The eight banks form one column of four slices at the west side of the core.
+In each slice bank A is placed R0 with its pins facing down, and bank B below
+it MX with its pins facing up, so both face the channel between them. The
+column is 4 x 237.56 um of banks plus four channels and three seams. The core
+height leaves 79.38 um for each channel, above the 40 um minimum for the
+capture flops, maximum lanes and hold buffers. Each seam between slices is
+4.36 um, above the 1 um that Metal2 and NWell spacing need where two top
+edges of the banks meet. The column leaves 53 um of core on its west side,
+sized from the ingest's share of the flops, and 840 um on its east side.
+
+Data flows from west to east. ``trk_*`` pins are on the west edge at mid
+height, the ingest strip lies west of the column, and the channels carry the
+bank words east to the scorer groups at their mouths. The planner sits east
+of the column between the four groups. The age and queue macros stand at the
+east edge at mid height, beside the ``path_*`` pins. The APB pins are on the
+north edge in its east part, above the bridge and the register file. The scan
+ports, ``clk_core`` and ``rst_core_n`` are on the south edge.
+
+The column blocks Metal1 to Metal4 across its height, so the only
+west-to-east routes are the channels and Metal5 over the macros. The
+long wires of the loop are given whole cycles of their own: the bank words to
+the scorer groups (edges 2 and 3) and the row bests to every addressing unit
+(edge 6 to 7). Wire delay over such distances grows with the square of the
+length unless the wire is buffered or cut by a register (Next Generation
+Carbon Nanotube Based Electronic Design, section 1, on interconnect delay).
+
+12. Power grid
+==============
+
+The grid has Metal1 rails on every row, Metal5 straps 1.6 um wide at a pitch
+of 52.92 um, each on a rail of its own net, and TopMetal1 straps 2.2 um wide
+at a pitch of 75.6 um. Over each SRAM, Metal5 straps at a pitch of 25.2 um
+cross the macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). The
+block's supply pins are on TopMetal1. TopMetal2 belongs to the chip, which is
+assumed to run horizontal straps at a pitch of 75.6 um that feed the block
+where they cross its TopMetal1 straps (integration notes, section 4). The
+static drop is held to 3% of the supply on each rail.
+
+13. Spare cells
+===============
+
+Spare cells are placed after global placement in 100 clusters, 4.29% of the
+cell area at the floorplan, so that every placed cell is within 100 um of a
+cluster (90.3 um at the farthest, record 4). A cluster holds two each of
+NAND2, NOR2, inverter and MUX2, one each of XOR2, AND2, OR2 and A21OI, and two
+scan flops. Extra clusters stand beside the planner's step state and its copy
+of ``MAX_EL_STEP``, and beside the register file's interrupt logic, for the
+two A1 changes. Gate inputs are tied through tie cells. The spare flops are on
+their domain's clock and in the scan chains.

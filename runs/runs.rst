@@ -1,0 +1,29 @@
+.. ====================================================================
+.. runs.rst : table of the runs that decided something
+.. ====================================================================
+
+==============
+sched runs
+==============
+
+Each run below decided something about the design or the flow. Its record
+gives the reports, the diagnosis and the fix that followed. Slacks are at the
+slow corner with 5% derates and the full setup uncertainty, with ideal clocks
+before the clock tree. Hold is at the fast corner. Area is the standard-cell
+area without macros. A dot means that the stage was not reached.
+
+.. table:: Runs
+
+   ===  ===============================  ====================  ========  ==========  ========  ========  =====  ==========
+   No.  Run                              Stage reached         WNS (ns)  TNS (ns)    Hold      Overflow  DRC    Area (um2)
+   ===  ===============================  ====================  ========  ==========  ========  ========  =====  ==========
+   1    Trial synthesis, 32 candidates   synthesis             -1.11     -78.3       .         .         .      388,735
+   2    First placement, 32 candidates   detailed placement    -3.36     -892.2      .         .         .      .
+   3    Loop stages, 36 candidates       synthesis             -0.86     -7.2        .         .         .      537,431
+   4    Placement, 36 candidates         placement repair      +0.84     0.0         +0.045    0         .      683,276
+   ===  ===============================  ====================  ========  ==========  ========  ========  =====  ==========
+
+Run 4's WNS before the placement repair was -3.26 ns (TNS -263.7 ns). Its
+overflow is that of a trial global route on Metal1 to Metal5 with the flow's
+layer adjustments. Synthesis slacks are the synthesis tool's own estimate,
+before any repair. Areas of runs 1 and 3 are synthesized areas, and that of run 4 is the placed area with scan flops, ties, spares and repair buffers.
