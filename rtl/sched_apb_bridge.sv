@@ -33,16 +33,20 @@ module sched_apb_bridge (
   logic core_live;
   logic irq_seen;
 
+  // The acknowledge and the core's reset state are synchronized without
+  // the APB reset, so they stay true through it: a transfer taken just
+  // after an APB reset then sees the core as it is, and one whose setup
+  // phase fell inside both resets ends with an error.
   sched_sync u_ack_sync (
     .clk   (clk_apb),
-    .rst_n (rst_apb_n),
+    .rst_n (1'b1),
     .d     (ack),
     .q     (ack_seen)
   );
 
   sched_sync u_core_reset_sync (
     .clk   (clk_apb),
-    .rst_n (rst_apb_n),
+    .rst_n (1'b1),
     .d     (core_rst_n),
     .q     (core_live)
   );
@@ -53,23 +57,6 @@ module sched_apb_bridge (
     .d     (irq),
     .q     (irq_seen)
   );
-
-  // The synchronizers read 0 until two edges after an APB reset, so
-  // their outputs are trusted only from then on. Without this a
-  // transfer right after an APB reset would see the core in reset.
-  logic [1:0] settle;
-  logic       settled;
-
-  always_ff @(posedge clk_apb or negedge rst_apb_n) begin
-    if (!rst_apb_n) begin
-      settle <= 2'b00;
-    end
-    else begin
-      settle <= {settle[0], 1'b1};
-    end
-  end
-
-  assign settled = settle[1];
 
   // ==================================================================
   // Transfer capture
@@ -101,8 +88,8 @@ module sched_apb_bridge (
   logic answer;
   logic refuse;
 
-  assign core_down = settled & ~core_live;
-  assign may_raise = settled & core_live & ~ack_seen;
+  assign core_down = ~core_live;
+  assign may_raise = core_live & ~ack_seen;
 
   // An acknowledge that arrives together with the core reset state
   // still answers, with the read data the core held before its reset.
