@@ -6,7 +6,7 @@
 
 package sched_model_pkg;
 
-  parameter int CANDIDATES = 32;
+  parameter int CANDIDATES = 36;
 
   localparam int WINDOW_COLS   = CANDIDATES / 4;
   localparam int WINDOW_RADIUS = (WINDOW_COLS - 1) / 2;
@@ -45,7 +45,7 @@ package sched_model_pkg;
 
   localparam logic [31:0] MASK_CTRL      = 32'h0000_0001;
   localparam logic [31:0] MASK_START     = 32'h0000_3F7F;
-  localparam logic [31:0] MASK_LIMITS    = 32'h0003_070F;
+  localparam logic [31:0] MASK_LIMITS    = 32'h0007_070F;
   localparam logic [31:0] MASK_WEIGHTS   = 32'h0000_0F0F;
   localparam logic [31:0] MASK_DWELL     = 32'h00FF_FFFF;
   localparam logic [31:0] MASK_POWER     = 32'h0000_FFFF;
@@ -88,6 +88,15 @@ package sched_model_pkg;
 
   function automatic int magnitude(int value);
     return (value < 0) ? -value : value;
+  endfunction
+
+  // ACC_AZ 0 acts as 1, and values beyond the window's reach as R_AZ
+  function automatic int acceleration(int acc_az);
+    if (acc_az < 1)
+      return 1;
+    if (acc_az > WINDOW_RADIUS)
+      return WINDOW_RADIUS;
+    return acc_az;
   endfunction
 
   function automatic int stop_distance(int step, int acc);
@@ -296,7 +305,7 @@ package sched_model_pkg;
     function void set_limits(logic [31:0] value);
       max_az_step = int'(value[3:0]);
       max_el_step = int'(value[10:8]);
-      acc_az      = int'(value[17:16]);
+      acc_az      = int'(value[18:16]);
     endfunction
 
     function void set_weights(logic [31:0] value);
@@ -371,7 +380,7 @@ package sched_model_pkg;
       clear_pending = 0;
 
       // Window and limits
-      acc      = (acc_az == 0) ? 1 : acc_az;
+      acc      = acceleration(acc_az);
       el_limit = max_el_step;
       if (revision_a1 && reversal)
         el_limit = max_el_step >> 1;

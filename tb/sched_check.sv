@@ -423,7 +423,7 @@ package sched_check_pkg;
       fail($sformatf("model case corner: %0d legal at %0d,%0d, expected 6 at 0,0",
                      result.legal, result.az0, result.el0));
 
-    // Tie between candidates 1 and 8
+    // Tie between candidates 1 and W
     planner = new();
     frame = new();
     frame.raise(1, 0, 1);
@@ -500,6 +500,33 @@ package sched_check_pkg;
                    revision ? 58 : 57, 4, 8'h20, 0);
     end
 
+    // ACC_AZ above R_AZ acts as R_AZ in the east stopping distance
+    for (int acc_az = 0; acc_az < 8; acc_az++) begin
+      planner = new();
+      planner.start(117, 32);
+      planner.step_az = 8;
+      planner.set_limits({13'h0, 3'(acc_az), 16'h070F});
+      planner.set_weights(32'h0);
+      frame = new();
+      for (int az = 0; az < GRID_AZ; az++)
+        for (int el = 0; el < GRID_EL; el++)
+          frame.raise(az, el, az + 1);
+      planner.plan = frame;
+      result = planner.decide();
+      if (acc_az < 3)
+        expect_point($sformatf("ACC_AZ %0d stop", acc_az), result, (acc_az == 2) ? 123 : 124, 32, 4, 8'h20, 1);
+      else
+        expect_point($sformatf("ACC_AZ %0d stop", acc_az), result, (acc_az == 3) ? 123 : 124, 31, 4, 8'h20, 0);
+    end
+
+    // Fallback decelerates by the clamped A
+    planner = new();
+    planner.start(60, 20);
+    planner.step_az = -12;
+    planner.set_limits(32'h0007_0004);
+    result = planner.decide();
+    expect_point("fallback ACC_AZ 7", result, 60 - 8, 20, 4, 8'h20, 1);
+
     // Age clear, aging and forwarding
     planner = new();
     planner.start(0, 0);
@@ -547,7 +574,7 @@ package sched_check_pkg;
       fail($sformatf("model case ID: 0x%08h", value));
     void'(registers.write(REG_LIMITS, 32'hFFFF_FFFF));
     void'(registers.read(REG_LIMITS, value));
-    if (value != 32'h0003_070F)
+    if (value != 32'h0007_070F)
       fail($sformatf("model case LIMITS mask: 0x%08h", value));
     if (!registers.write(12'h040, 0) || !registers.write(12'h006, 0))
       fail("model case: unmapped or misaligned write without error");
@@ -562,7 +589,7 @@ package sched_check_pkg;
         frame.apply(make_record(0, $urandom_range(127), $urandom_range(63), $urandom_range(15),
                                 $urandom_range(15), 0, 0, $urandom_range(255)), 0);
       planner.plan = frame;
-      limit = {14'h0, 2'(trial), 5'h0, 3'($urandom_range(7)), 4'h0, 4'($urandom_range(15))};
+      limit = {13'h0, 3'(trial), 5'h0, 3'($urandom_range(7)), 4'h0, 4'($urandom_range(15))};
       planner.set_limits(32'(limit));
       planner.set_weights({20'h0, 4'($urandom_range(15)), 4'h0, 4'($urandom_range(15))});
       planner.start($urandom_range(127), $urandom_range(63));

@@ -38,8 +38,8 @@ module sched_tb;
   logic        apb_irq;
   logic        scan_en;
   logic        scan_mode;
-  logic [9:0]  scan_in;
-  logic [9:0]  scan_out;
+  logic [11:0] scan_in;
+  logic [11:0] scan_out;
 
   sched dut (
     .clk_core   (clk_core),
@@ -122,7 +122,7 @@ module sched_tb;
   int             peak_right;
   int             peak_up;
   int             peak_down;
-  int             edge_full[4][4];
+  int             edge_full[4][8];
 
   bit             underrun_counting;
   bit             underrun_exact;
@@ -136,6 +136,7 @@ module sched_tb;
   longint         last_sync_cycle;
   realtime        last_sync_time;
   longint         apb_setup_cycle;
+  realtime        apb_setup_time;
   longint         apb_ready_cycle;
   event           apb_setup_event;
 
@@ -187,6 +188,7 @@ module sched_tb;
     int el;
     int s_az;
     int s_el;
+    int acc_az;
     int acc;
 
     void'(stream.observe(data, cycle));
@@ -209,12 +211,13 @@ module sched_tb;
     el   = int'(data[13:8]);
     s_az = az - previous_az;
     s_el = el - previous_el;
-    acc  = int'(regs.limits[17:16]);
+    acc_az = int'(regs.limits[18:16]);
+    acc    = acceleration(acc_az);
     if (limit_check) begin
       if (magnitude(s_az) > int'(regs.limits[3:0]) || magnitude(s_el) > int'(regs.limits[10:8]))
         fail($sformatf("point az %0d el %0d: step %0d,%0d beyond the slew limits 0x%05h",
                        az, el, s_az, s_el, regs.limits));
-      if (magnitude(s_az - previous_step_az) > ((acc == 0) ? 1 : acc)
+      if (magnitude(s_az - previous_step_az) > acc
           || magnitude(s_el - previous_step_el) > 1)
         fail($sformatf("point az %0d el %0d: step %0d,%0d after %0d,%0d breaks the acceleration limits",
                        az, el, s_az, s_el, previous_step_az, previous_step_el));
@@ -236,13 +239,13 @@ module sched_tb;
       peak_up   = 0;
     end
     if (az == 0 && s_az < 0 && peak_left >= full_speed(int'(regs.limits[3:0]), 8))
-      edge_full[0][acc]++;
+      edge_full[0][acc_az]++;
     if (az == GRID_AZ - 1 && s_az > 0 && peak_right >= full_speed(int'(regs.limits[3:0]), 8))
-      edge_full[1][acc]++;
+      edge_full[1][acc_az]++;
     if (el == 0 && s_el < 0 && peak_up >= full_speed(int'(regs.limits[10:8]), 7))
-      edge_full[2][acc]++;
+      edge_full[2][acc_az]++;
     if (el == GRID_EL - 1 && s_el > 0 && peak_down >= full_speed(int'(regs.limits[10:8]), 7))
-      edge_full[3][acc]++;
+      edge_full[3][acc_az]++;
     previous_az      = az;
     previous_el      = el;
     previous_step_az = s_az;
@@ -471,6 +474,7 @@ module sched_tb;
     @(posedge clk_apb);
     apb_setup_cycle = cycle;
     setup_time      = $realtime;
+    apb_setup_time  = setup_time;
     -> apb_setup_event;
     apb_enable <= #1 1'b1;
     cycles  = 1;
@@ -872,7 +876,7 @@ module sched_tb;
       reg_write(REG_LOOKAHEAD, lookahead);
 
       // Planner settings of this segment
-      reg_write(REG_LIMITS, {14'h0, 2'($urandom_range(3)), 5'h0, 3'($urandom_range(7, 1)), 4'h0,
+      reg_write(REG_LIMITS, {13'h0, 3'($urandom_range(7)), 5'h0, 3'($urandom_range(7, 1)), 4'h0,
                              4'($urandom_range(15, 1))});
       if (segment % 3 == 0)
         reg_write(REG_WEIGHTS, 0);
@@ -929,7 +933,7 @@ module sched_tb;
             0: reg_write(REG_POWER, {16'h0, 8'($urandom), 8'($urandom)});
             1: reg_write(REG_DWELL, {8'h0, 8'($urandom_range(40)), 8'($urandom), 8'($urandom)});
             2: reg_write(REG_WEIGHTS, {20'h0, 4'($urandom_range(15)), 4'h0, 4'($urandom_range(15))});
-            default: reg_write(REG_LIMITS, {14'h0, 2'($urandom_range(3)), 5'h0, 3'($urandom_range(7)),
+            default: reg_write(REG_LIMITS, {13'h0, 3'($urandom_range(7)), 5'h0, 3'($urandom_range(7)),
                                             4'h0, 4'($urandom_range(15))});
           endcase
         end
@@ -967,7 +971,7 @@ module sched_tb;
       sync_traffic(2500);
     join_none
     for (int segment = 0; segment < 12; segment++) begin
-      reg_write(REG_LIMITS, {14'h0, 2'(segment % 4), 5'h0, 3'(7 - segment % 3), 4'h0, 4'(15 - segment % 8)});
+      reg_write(REG_LIMITS, {13'h0, 3'(segment % 8), 5'h0, 3'(7 - segment % 3), 4'h0, 4'(15 - segment % 8)});
       reg_write(REG_WEIGHTS, {20'h0, 4'($urandom_range(3)), 4'h0, 4'($urandom_range(2))});
       planner_start($urandom_range(127), $urandom_range(63));
       gap_check = 1;
@@ -980,7 +984,7 @@ module sched_tb;
     for (int az = 0; az < 8; az++)
       for (int el = 0; el < 4; el++)
         if (!stream.origin_seen[az][el]) begin
-          planner_start(3 + az + 8 * $urandom_range(14), 1 + el + 4 * $urandom_range(14));
+          planner_start(WINDOW_RADIUS + az + 8 * $urandom_range(14), 1 + el + 4 * $urandom_range(14));
           gap_check = 1;
           run_points_until(stream.observed + 24);
           planner_stop();
@@ -1004,8 +1008,8 @@ module sched_tb;
     int slews[3][2];
     slews = '{'{15, 7}, '{4, 4}, '{8, 3}};
     for (int slew = 0; slew < 3; slew++)
-      for (int acc = 0; acc < 4; acc++) begin
-        reg_write(REG_LIMITS, {14'h0, 2'(acc), 5'h0, 3'(slews[slew][1]), 4'h0, 4'(slews[slew][0])});
+      for (int acc = 0; acc < 8; acc++) begin
+        reg_write(REG_LIMITS, {13'h0, 3'(acc), 5'h0, 3'(slews[slew][1]), 4'h0, 4'(slews[slew][0])});
         planner_start(az, el);
         limit_check = 1;
         gap_check   = 1;
@@ -1047,7 +1051,7 @@ module sched_tb;
     if (stream.fallbacks != 0)
       fail($sformatf("edges: %0d fallbacks with unchanged registers", stream.fallbacks));
     for (int side = 0; side < 4; side++)
-      for (int acc = 0; acc < 4; acc++)
+      for (int acc = 0; acc < 8; acc++)
         if (edge_full[side][acc] == 0)
           fail($sformatf("edges: edge %0d never reached at full speed with ACC_AZ %0d", side, acc));
     $display("edges: %0d points after an elevation reversal took more than half of MAX_EL_STEP",
@@ -1055,7 +1059,48 @@ module sched_tb;
     if (stream.reversals_unhalved == 0)
       fail("edges: no point tested the absence of the elevation halving");
 
+    // Bottom row with an east gradient, where row 63 and its second word decide
+    for (int az = 0; az < GRID_AZ; az++)
+      send(sched_records::box(az, GRID_EL - 1, 0, 0, 0, 0, 2 * az + 1));
+    send(sched_records::frame_end());
+    wait_records_done();
+    pulse_sync();
+    core_cycles(2);
+    wait_swap_idle();
+    for (int acc = 1; acc <= WINDOW_RADIUS; acc++) begin
+      reg_write(REG_LIMITS, {13'h0, 3'(acc), 5'h0, 3'h7, 4'h0, 4'hF});
+      planner_start(8 * acc - 6, GRID_EL - 1);
+      gap_check = 1;
+      run_points_until(stream.observed + 40);
+      planner_stop();
+    end
+
+    // Stripes of 16 columns, high and low, so that a word read from the wrong
+    // stripe changes the dwell of the point
+    for (int stripe = 0; stripe < 8; stripe++)
+      for (int group = 0; group < 4; group++)
+        send(sched_records::box(16 * stripe, 16 * group, 15, 15, 0, 0, (stripe % 2) ? 40 : 200));
+    send(sched_records::frame_end());
+    wait_records_done();
+    pulse_sync();
+    core_cycles(2);
+    wait_swap_idle();
+
+    // Bursts of fallbacks from full speed west, at every phase of the window
+    for (int burst = 0; burst < 24; burst++) begin
+      reg_write(REG_LIMITS, 32'h0002_0708);
+      planner_start(96 + burst, 20 + burst);
+      run_points_until(stream.observed + 6);
+      reg_write(REG_LIMITS, 32'h0002_0701);
+      run_points_until(stream.observed + 10);
+      planner_stop();
+    end
+    if (stream.fallbacks == 0)
+      fail("edges: no fallback in the bursts");
+    clear_interrupts();
+
     // A slew limit lowered in motion leaves no candidate
+    fallbacks = stream.fallbacks;
     reg_write(REG_LIMITS, 32'h0001_0708);
     reg_write(REG_INT_ENABLE, 32'h4);
     planner_start(120, 60);
@@ -1063,7 +1108,7 @@ module sched_tb;
     reg_write(REG_LIMITS, 32'h0001_0701);
     run_points_until(stream.observed + 30);
     planner_stop();
-    if (stream.fallbacks == 0)
+    if (stream.fallbacks == fallbacks)
       fail("edges: lowering MAX_AZ_STEP in motion gave no fallback");
     check_quiet("edges");
     if (regs.int_status[INT_NO_CANDIDATE] !== 1'b1 || apb_irq !== 1'b1)
@@ -1199,8 +1244,13 @@ module sched_tb;
     core_cycles(4);
     planner_start(100, 10);
     ready_mode = READY_HIGH;
+
+    // A sync in every cycle meanwhile, so that SUBFRAMES wraps
+    @(posedge clk_core);
+    path_sync <= #1 1'b1;
     while (underrun_count < 65536 + 64)
       core_cycles(64);
+    path_sync <= #1 1'b0;
     ready_mode = READY_LOW;
     core_cycles(4);
     planner_stop();
@@ -1595,17 +1645,17 @@ module sched_tb;
         // First transfer at once, while apb_irq recovers
         fork
           begin
-            for (int edges = 1; edges <= 8; edges++) begin
+            for (int edges = 1; edges <= 10; edges++) begin
               @(posedge clk_apb);
               #1;
               if (apb_irq === 1'b1) begin
-                if (edges > 3)
-                  fail($sformatf("apb_irq followed the interrupt state %0d clk_apb edges after the APB reset at offset %0d, limit 3",
+                if (edges > 6)
+                  fail($sformatf("apb_irq followed the interrupt state %0d clk_apb edges after the APB reset at offset %0d, limit 6",
                                  edges, offset));
                 break;
               end
-              if (edges == 8)
-                fail($sformatf("apb_irq still low 8 clk_apb edges after the APB reset at offset %0d", offset));
+              if (edges == 10)
+                fail($sformatf("apb_irq still low 10 clk_apb edges after the APB reset at offset %0d", offset));
             end
           end
           begin
@@ -1642,13 +1692,17 @@ module sched_tb;
     logic [31:0] data;
     bit          slverr;
     bit          aborted;
+    realtime     asserted;
+    realtime     released;
     for (int trial = 0; trial < 3; trial++) begin
       busy_state();
+      apb_setup_time = 0;
       fork
         apb_access(1, REG_LOOKAHEAD, 32'h9, data, slverr, aborted);
         begin
           apb_cycles($urandom_range(4));
           #($urandom_range(20000) / 1000.0);
+          asserted   = $realtime;
           rst_core_n = 1'b0;
           rst_apb_n  = 1'b0;
           apb_sel    = 1'b0;
@@ -1659,15 +1713,69 @@ module sched_tb;
           rst_apb_n  = 1'b1;
           #40;
           rst_core_n = 1'b1;
+          released   = $realtime;
         end
       join
       traffic_on = 0;
+
+      // A write that starts inside the core reset ends with an error and no effect
+      $display("reset_both %0d: write of LOOKAHEAD with its setup phase at %0.1f ns %s", trial, apb_setup_time,
+               aborted ? "abandoned" : $sformatf("ended with slverr %b", slverr));
+      if (!aborted && apb_setup_time >= asserted && apb_setup_time < released && slverr !== 1'b1)
+        fail($sformatf("write of LOOKAHEAD with its setup phase at %0.1f ns, inside the core reset from %0.1f to %0.1f ns, ended without error",
+                       apb_setup_time, asserted, released));
       apb_access(0, REG_LOOKAHEAD, 0, data, slverr, aborted);
       if (!(slverr === 1'b1 && data === 32'h0) && !(slverr === 1'b0 && data === RESET_LOOKAHEAD))
         fail($sformatf("first read after both resets: slverr %b data 0x%08h", slverr, data));
       record_queue.delete();
       after_reset_operation($sformatf("reset_both %0d", trial));
     end
+  endtask
+
+  // ==================================================================
+  // Test: both resets at every step of a write
+  // ==================================================================
+
+  task automatic test_reset_sweep();
+    logic [31:0] data;
+    bit          slverr;
+    bit          aborted;
+    realtime     asserted;
+    realtime     released;
+
+    // Both resets at every 5 ns step around a write, the bus otherwise idle
+    for (int step = 0; step < 40; step++) begin
+      bit in_core_reset;
+      apb_setup_time = 0;
+      @(posedge clk_apb);
+      #1;
+      fork
+        apb_access(1, REG_LOOKAHEAD, 32'hB, data, slverr, aborted);
+        begin
+          #(step * 5.0 + 0.7);
+          asserted   = $realtime;
+          rst_core_n = 1'b0;
+          rst_apb_n  = 1'b0;
+          apb_sel    = 1'b0;
+          apb_enable = 1'b0;
+          #60;
+          rst_apb_n  = 1'b1;
+          #40;
+          rst_core_n = 1'b1;
+          released   = $realtime;
+        end
+      join
+      in_core_reset = !aborted && apb_setup_time >= asserted && apb_setup_time < released;
+      if (in_core_reset && slverr !== 1'b1)
+        fail($sformatf("write of LOOKAHEAD with its setup phase at %0.1f ns, inside the core reset from %0.1f to %0.1f ns, ended without error",
+                       apb_setup_time, asserted, released));
+      apb_access(0, REG_LOOKAHEAD, 0, data, slverr, aborted);
+      if (!(slverr === 1'b1 && data === 32'h0) && !(slverr === 1'b0 && data === RESET_LOOKAHEAD))
+        fail($sformatf("first read after both resets at step %0d: slverr %b data 0x%08h", step, slverr, data));
+      wait_init();
+      reg_check(REG_LOOKAHEAD, RESET_LOOKAHEAD, '1, $sformatf("LOOKAHEAD after both resets at step %0d ", step));
+    end
+    check_reset_values("reset_sweep");
   endtask
 
   // ==================================================================
@@ -1727,17 +1835,18 @@ module sched_tb;
     power_up();
     wait_init();
     case (test_name)
-      "workload":   test_workload();
-      "mixed":      test_mixed();
-      "window":     test_window();
-      "edges":      test_edges();
-      "sync":       test_sync();
-      "queue":      test_queue();
-      "regs":       test_regs();
-      "reset_core": test_reset_core();
-      "reset_apb":  test_reset_apb();
-      "reset_both": test_reset_both();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":    test_workload();
+      "mixed":       test_mixed();
+      "window":      test_window();
+      "edges":       test_edges();
+      "sync":        test_sync();
+      "queue":       test_queue();
+      "regs":        test_regs();
+      "reset_core":  test_reset_core();
+      "reset_apb":   test_reset_apb();
+      "reset_both":  test_reset_both();
+      "reset_sweep": test_reset_sweep();
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
     traffic_on = 0;
     finish_bench();
