@@ -377,19 +377,21 @@ must run during each reset for at least that length.
    ===============  ============================  ==========================================
 
 A core reset alone clears the grids, the queue, the planner and every
-register, as section 4 says. While the core is in reset, and until its reset
-state has reached ``clk_apb`` after release (at most 3 ``clk_apb`` cycles),
-every APB transfer ends with ``apb_slverr`` high and no effect, and a read
-returns 0. A transfer that the core had already answered before the reset
-state reached the bridge ends without error, a read with the value read before
-the reset. ``trk_ready`` and ``path_valid`` are 0 during a core reset and
+register, as section 4 says. A transfer whose setup phase falls while the
+core is in reset, or before its release has reached ``clk_apb`` (two
+``clk_core`` and three ``clk_apb`` cycles), ends with ``apb_slverr`` high and
+no effect, and a read returns 0. A transfer that the core had already
+answered before its reset state reached the bridge ends without error, a read
+with the value read before the reset. ``trk_ready`` and ``path_valid`` are 0 during a core reset and
 until the clear after it ends (``path_valid`` until a point is planned).
 
 An APB reset alone ends any transfer in progress without effect on the APB
 side. A write that the core has already taken completes in the core. The
 register file, grids and planner are not affected. The first transfer after the
 APB reset waits until the core has finished the last handshake, and then
-proceeds as usual. ``apb_irq`` is 0 during an APB reset and follows the
+proceeds as usual. A transfer whose setup phase falls in the two cycles in
+which the APB reset is released inside the block is taken at its access
+phase. ``apb_irq`` is 0 during an APB reset and follows the
 interrupt state again within 6 ``clk_apb`` cycles after it, two for the reset
 synchronizer, two for the interrupt synchronizer and one for the output flop.
 
