@@ -26,7 +26,9 @@ endef
 # ====================================================================
 # Layout
 # ====================================================================
-LAYOUT_TOOLS := OPENROAD_EXE=$(LAYOUT_EXE)
+# laypnr's tree builder spends skew on timing unless -max_skew bounds
+# it. flow/cts_pre.tcl adds CTS_TREE_LIMITS to the tree's options.
+LAYOUT_TOOLS := OPENROAD_EXE=$(LAYOUT_EXE) CTS_TREE_LIMITS='-max_skew 0.15'
 
 # The layout database is read only by the layout tool, so the placed
 # design leaves it as DEF and Verilog.
@@ -81,4 +83,24 @@ printf '%s\n' \
     > $(EQUIV_DIR)/job.yaml
 cd "$$(realpath $(EQUIV_DIR))" && { eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$$?; }; \
     tail -5 run.log; exit $$status
+endef
+
+# ====================================================================
+# Four-state reset check
+# ====================================================================
+# The simulator starts every flop and memory unknown, then holds both
+# resets at their minimum lengths. XCHECK_RTL names the RTL folder, so
+# the same recipe runs on a copy with a planted fault.
+XCHECK_RTL ?= rtl
+define four-state-check
+mkdir -p $(XCHECK_DIR)
+{ printf '%s\n' $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
+    $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
+  printf '%s\n' $(patsubst rtl/%,$(XCHECK_RTL)/%,$(RTL_FILES)) tests/xcheck/sched_xcheck_tb.sv; } > $(XCHECK_DIR)/files.f
+poppy sim -DFUNCTIONAL -f $(XCHECK_DIR)/files.f --top sched_xcheck_tb > $(XCHECK_DIR)/sim.log 2>&1 \
+    && grep -q '^XCHECK PASS' $(XCHECK_DIR)/sim.log \
+    || { grep -m5 -E 'error|XCHECK' $(XCHECK_DIR)/sim.log; exit 1; }
+grep '^XCHECK' $(XCHECK_DIR)/sim.log
 endef
