@@ -29,7 +29,8 @@ PLACED_DEF     := $(PLACE_DIR)/$(DESIGN).def
 PLACED_NETLIST := $(PLACE_DIR)/$(DESIGN).v
 EQUIV_DIR      := $(BUILD)/equiv
 
-.PHONY: all synth floorplan place place-timing equiv early check-floorplan ci clean FORCE
+.PHONY: all synth floorplan place place-timing cts clock-report grt route final gds equiv early \
+        check-floorplan ci clean FORCE
 all: place
 
 # ====================================================================
@@ -97,6 +98,65 @@ $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOW_RESULTS)/3_place.odb
 	$(export-placed)
 
 # ====================================================================
+# Clock tree, routing and GDS
+# ====================================================================
+# Each stage starts from the database of the stage before and clears
+# its own results and those after it.
+LATE_THREADS := 8
+LATE_FLOW     = $(FLOW) $(FLOW_KEEP) NUM_CORES=$(LATE_THREADS) SKIP_REPORT_METRICS=1
+FLOW_LOGS    := $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/base
+CLOCK_DIR    := $(BUILD)/clocks
+FINAL_DIR    := $(BUILD)/final
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(LATE_FLOW) cts
+
+clock-report: $(CLOCK_DIR)/clocks.txt
+
+$(CLOCK_DIR)/clocks.txt: $(FLOW_RESULTS)/4_cts.odb scripts/clock_report.tcl
+	@mkdir -p $(CLOCK_DIR)
+	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) CLOCK_ODB=$< CLOCK_SDC=$(FLOW_RESULTS)/4_cts.sdc \
+	    CLOCK_REPORT=$@.new \
+	    $(LAYOUT_EXE) -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl \
+	    > $(CLOCK_DIR)/clock_report.log 2>&1 || { tail -20 $(CLOCK_DIR)/clock_report.log; exit 1; }
+	mv $@.new $@
+	cat $@
+
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(LATE_FLOW) grt
+
+# Fill cells, then detailed routing
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
+	$(LATE_FLOW) route
+
+# Final database, DEF, netlist and extraction
+final: $(FINAL_DIR)/$(DESIGN).def
+
+$(FINAL_DIR)/$(DESIGN).def: $(FLOW_RESULTS)/5_route.odb
+	rm -f $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/6_*
+	$(LATE_FLOW) $(FLOW_LOGS)/6_report.log
+	@mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN).v
+	cp $(FLOW_RESULTS)/6_final.def $@
+
+# Layout merged with the SRAMs' own GDS
+gds: $(FINAL_DIR)/$(DESIGN).gds
+
+$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def
+	rm -f $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_RESULTS)/6_final.gds
+	$(LATE_FLOW) gds
+	cp $(FLOW_RESULTS)/6_final.gds $@
+
+# ====================================================================
 # Checks
 # ====================================================================
 equiv: $(EQUIV_DIR)/equivalent
@@ -105,14 +165,29 @@ $(EQUIV_DIR)/equivalent: $(PLACED_NETLIST) $(STAMP_DIR)/synth.md5
 	$(check-equivalence)
 	touch $@
 
+# Control outputs known after both resets, from an unknown start, and a
+# planted fault that the check must catch
+XCHECK_DIR := $(BUILD)/xcheck
+
+xcheck:
+	$(four-state-check)
+
+xcheck-fault:
+	rm -rf $(BUILD)/xcheck_fault && mkdir -p $(BUILD)/xcheck_fault
+	cp -r rtl $(BUILD)/xcheck_fault/rtl
+	patch -s -d $(BUILD)/xcheck_fault -p1 < tests/cases/xcheck_bad/path_valid_unreset.patch
+	if $(MAKE) --no-print-directory xcheck XCHECK_RTL=$(BUILD)/xcheck_fault/rtl XCHECK_DIR=$(BUILD)/xcheck_fault; then \
+	    echo 'the four-state check passed a planted fault'; exit 1; fi
+	echo 'the four-state check caught the planted fault'
+
 check-floorplan: $(PLACED_DEF)
 	scripts/check_floorplan.sh $(FLOW_RESULTS)/2_floorplan.def $(PLACED_DEF)
 
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out build/signoff/early
 
-ci: equiv early check-floorplan
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/ci
+ci: equiv early check-floorplan xcheck xcheck-fault
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci
 
 clean:
 	rm -rf $(BUILD)

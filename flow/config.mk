@@ -90,3 +90,35 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # ------------------------------------------------------------------
 export HOLD_SLACK_MARGIN      = 0.1
 export TNS_END_PERCENT        = 100
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+# The cells' fanout limit of 8 binds the tree too, so leaf clusters
+# hold 8 sinks at most. Buffers stand at most 160 um apart.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 160
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+
+# Port budgets count from the built tree, so timing is repaired in
+# POST_CTS_TCL after the constraints are read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export SCHED_FUNC_SDC         = $(ROOT_DIR)/constraints/sched_func.sdc
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/global_route_post.tcl
+
+# ------------------------------------------------------------------
+# Fill and final
+# ------------------------------------------------------------------
+# Plain fill cells only. The decap cells break rule M1.b of the kit.
+# They go in ahead of detailed routing, which then keeps clear of their
+# Metal1. The fill step after routing finds no room left.
+export FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/detail_route_pre.tcl
+export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_post.tcl

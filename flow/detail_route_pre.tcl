@@ -1,0 +1,7 @@
+# ====================================================================
+# detail_route_pre.tcl : fill cells ahead of detailed routing
+# ====================================================================
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect

@@ -1,0 +1,8 @@
+# ====================================================================
+# final_post.tcl : timing on extracted wires
+# ====================================================================
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
