@@ -104,3 +104,24 @@ poppy sim -DFUNCTIONAL -f $(XCHECK_DIR)/files.f --top sched_xcheck_tb > $(XCHECK
     || { grep -m5 -E 'error|XCHECK' $(XCHECK_DIR)/sim.log; exit 1; }
 grep '^XCHECK' $(XCHECK_DIR)/sim.log
 endef
+
+# ====================================================================
+# Scan shift check
+# ====================================================================
+# The routed netlist runs from unknown flops with the kit's cell models
+# and no timing. The simulator's zero-delay flops lose no bit behind the
+# clock tree, so the models need no delay on Q. SCAN_DIR holds the
+# expected chain lengths as plusargs in lengths.f.
+define scan-shift-check
+{ printf '%s\n' $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
+    $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(SCAN_NETLIST) tests/scan/sched_scan_tb.sv; \
+  cat $(SCAN_DIR)/lengths.f; } > $(SCAN_DIR)/files.f
+poppy sim -DFUNCTIONAL -nospecify --threads $(FLOW_THREADS) --build-threads $(FLOW_THREADS) \
+    -f $(SCAN_DIR)/files.f --top sched_scan_tb > $(SCAN_DIR)/sim.log 2>&1 \
+    && grep -q '^SCAN PASS' $(SCAN_DIR)/sim.log \
+    || { grep -i -E '^chain|error|SCAN' $(SCAN_DIR)/sim.log | head -30; exit 1; }
+grep -E '^(chain|SCAN)' $(SCAN_DIR)/sim.log
+endef
