@@ -180,6 +180,31 @@ xcheck-fault:
 	    echo 'the four-state check passed a planted fault'; exit 1; fi
 	echo 'the four-state check caught the planted fault'
 
+# Every scan chain shifted through the routed netlist and held to the
+# layout's chain list, and a copy with one flop bypassed that the check
+# must catch
+SCAN_DIR     := build/scan/shift
+SCAN_NETLIST := $(FINAL_DIR)/$(DESIGN).v
+SCAN_CHAINS  := $(BUILD)/reports/ihp-sg13g2/$(DESIGN)/base/scan_chains.txt
+SCAN_FAULT   := build/scan/fault
+
+scan-shift:
+	mkdir -p $(SCAN_DIR)
+	test -s $(SCAN_NETLIST) && test -s $(SCAN_CHAINS)
+	awk '$$1 ~ /^[0-9]+$$/ { count[$$1]++ } END { for (chain = 0; chain < 12; chain++) \
+	    printf "+chain_length_%d=%d\n", chain, count[chain] }' $(SCAN_CHAINS) > $(SCAN_DIR)/lengths.f
+	$(scan-shift-check)
+
+# Chain 5 at position 245 takes the scan data of the flop ahead of it,
+# so the chain shifts cleanly but is one flop short of the list.
+scan-shift-fault:
+	rm -rf $(SCAN_FAULT) && mkdir -p $(SCAN_FAULT)
+	tclsh tests/cases/scan_bad/skip_flop.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_FAULT)/$(DESIGN).v 5 245
+	if $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_FAULT)/$(DESIGN).v SCAN_DIR=$(SCAN_FAULT); then \
+	    echo 'the scan shift check passed a planted fault'; exit 1; fi
+	grep -q '^SCAN FAIL' $(SCAN_FAULT)/sim.log
+	echo 'the scan shift check caught the planted fault'
+
 check-floorplan: $(PLACED_DEF)
 	scripts/check_floorplan.sh $(FLOW_RESULTS)/2_floorplan.def $(PLACED_DEF)
 
