@@ -30,7 +30,7 @@ PLACED_NETLIST := $(PLACE_DIR)/$(DESIGN).v
 EQUIV_DIR      := $(BUILD)/equiv
 
 .PHONY: all synth floorplan place place-timing cts clock-report grt route final gds equiv early \
-        check-floorplan ci clean FORCE
+        check-floorplan xcheck xcheck-fault scan-shift scan-shift-fault power-sources signoff ci clean FORCE
 all: place
 
 # ====================================================================
@@ -210,6 +210,15 @@ check-floorplan: $(PLACED_DEF)
 
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out build/signoff/early
+
+# Feed points at the assumed TopMetal2 crossings, from the final DEF
+power-sources: $(FINAL_DIR)/$(DESIGN).def
+	python3 scripts/power_sources.py $< signoff/sched_power.toml
+
+# Whole sign-off from the committed files, with the project's own checks
+signoff: gds power-sources clock-report check-floorplan xcheck xcheck-fault
+	$(MAKE) --no-print-directory scan-shift scan-shift-fault
+	signoff run signoff/$(DESIGN).toml -j $(LATE_THREADS) --out build/signoff/$(DESIGN)
 
 ci: equiv early check-floorplan xcheck xcheck-fault
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci

@@ -32,6 +32,19 @@ The block needs the clocks and resets in the table below.
                    ``clk_apb`` running
    ==============  ==================================================================
 
+The clock trees inside the block have the insertion delays given in the
+table below, at the slow corner without derates (run 5). The chip's clock
+tree is balanced to these.
+
+.. table:: Insertion delay
+
+   ============  ==========  ==========  ========
+   Clock         Minimum     Maximum     Skew
+   ============  ==========  ==========  ========
+   ``clk_core``  2.542 ns    2.658 ns    0.116 ns
+   ``clk_apb``   0.323 ns    0.329 ns    0.006 ns
+   ============  ==========  ==========  ========
+
 Each reset is released inside the block through two flops of its own clock,
 so the chip needs no synchronizer in front of the block. The two resets may
 be asserted and released in any order.

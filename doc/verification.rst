@@ -86,8 +86,8 @@ mutants survive, and are open weaknesses of the bench:
 - Three show only with ``scan_mode`` at 1: a clock gate's test input stuck at
   0, the APB reset bypass inverted, and an SRAM enable that ignores
   ``scan_mode``. The specification gives no functional behaviour in test
-  mode, so the bench runs with ``scan_mode`` at 0. The scan shift simulation,
-  not yet written, is to cover test mode.
+  mode, so the bench runs with ``scan_mode`` at 0. The scan shift check of
+  section 4 covers shifting, not these three.
 - One changes the row group of window row 3 in slice 0, which the window's
   placement at the bottom edge of the grid seems never to use.
 - One removes the reset of the register file's ``answered`` flop, which the
@@ -106,8 +106,24 @@ passes. ``make xcheck-fault`` plants a fault from ``tests/cases/xcheck_bad``
 (the queue's output valid flops kept through the reset) and the check fails
 on it, as it must. The check has not yet been run on a netlist.
 
-4. Not run yet
+4. Scan shift check
+===================
+
+``make scan-shift`` shifts a pseudo-random sequence through all twelve
+chains of the routed netlist in ``shift`` mode with the simulator and the
+kit's cell models, and finds for each chain the one delay at which
+``scan_out`` repeats ``scan_in``. Every chain matched the layout's chain list
+(491 or 492 flops, 84 on the APB chain). ``make scan-shift-fault`` skips one
+flop of chain 5 in a copy of the netlist, and the check fails on it.
+
+5. Gate level
+=============
+
+The sign-off's gate-level check ran every bench run on the synthesized and
+the routed netlists from three random starts and from all ones, and passed
+(24 of 24 items, run 5).
+
+6. Not run yet
 ==============
 
-Gate-level simulation of the synthesized and final netlists, the scan shift
-simulation through every chain, and an A1 bench.
+A four-state check of a netlist (only the RTL is checked), and an A1 bench.

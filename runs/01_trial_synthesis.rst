@@ -2,9 +2,9 @@
 .. 01_trial_synthesis.rst : first synthesis and the window size
 .. ====================================================================
 
-=====================================
+======================================
 Run 1: trial synthesis and window size
-=====================================
+======================================
 
 The first complete RTL was synthesized at the slow corner with every register
 kept by name, at ``CANDIDATES = 32`` and again at 36. The counts by unit,

@@ -2,9 +2,9 @@
 .. 02_first_placement.rst : next-address stage across the column
 .. ====================================================================
 
-=============================================
+=================================================
 Run 2: first placement and the next-address stage
-=============================================
+=================================================
 
 The first RTL (32 candidates) was placed on the planned floorplan with scan
 flops and spares, without setup repair. Detailed placement gave a WNS of

@@ -2,9 +2,9 @@
 .. 03_loop_stages.rst : loop restructured at 36 candidates
 .. ====================================================================
 
-=====================================
+===================================
 Run 3: loop stages at 36 candidates
-=====================================
+===================================
 
 The RTL was changed for the paths of runs 1 and 2, and the default window
 became 36 candidates. The changes and their effect on the synthesis estimate

@@ -2,9 +2,9 @@
 .. 04_placement_36.rst : placement at 36 candidates
 .. ====================================================================
 
-=====================================
+=================================
 Run 4: placement at 36 candidates
-=====================================
+=================================
 
 The restructured RTL was placed on the floorplan of the specification,
 section 11. A first placement gave -3.64 ns before setup repair, all on bank

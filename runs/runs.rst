@@ -21,9 +21,12 @@ area without macros. A dot means that the stage was not reached.
    2    First placement, 32 candidates   detailed placement    -3.36     -892.2      .         .         .      .
    3    Loop stages, 36 candidates       synthesis             -0.86     -7.2        .         .         .      537,431
    4    Placement, 36 candidates         placement repair      +0.84     0.0         +0.045    0         .      683,276
+   5    First whole sign-off             GDS, sign-off         +0.311    0.0         +0.035    0         1      715,608
    ===  ===============================  ====================  ========  ==========  ========  ========  =====  ==========
 
-Run 4's WNS before the placement repair was -3.26 ns (TNS -263.7 ns). Its
+Run 5's figures are the sign-off's own, from extracted parasitics with
+propagated clocks, and its DRC count is the router checker's one Metal1
+marker (the KLayout DRC deck found none). Run 4's WNS before the placement repair was -3.26 ns (TNS -263.7 ns). Its
 overflow is that of a trial global route on Metal1 to Metal5 with the flow's
 layer adjustments. Synthesis slacks are the synthesis tool's own estimate,
 before any repair. Areas of runs 1 and 3 are synthesized areas, and that of run 4 is the placed area with scan flops, ties, spares and repair buffers.
