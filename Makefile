@@ -221,7 +221,7 @@ signoff: gds power-sources clock-report check-floorplan xcheck xcheck-fault
 	signoff run signoff/$(DESIGN).toml -j $(LATE_THREADS) --out build/signoff/$(DESIGN)
 
 ci: equiv early check-floorplan xcheck xcheck-fault
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 clean:
 	rm -rf $(BUILD)
