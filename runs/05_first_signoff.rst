@@ -71,7 +71,13 @@ net's own wiring. It stays open in ``signoff/pending``; the ECO was not
 kept.
 
 A second whole run with the ``[[retimed]]`` entry, the TopMetal2 sources
-and the pending row gave the verdict recorded in ``runs/signoff.csv``.
+and the pending row read::
+
+   PASS  rtl          7 of 7 items passed
+   FAIL  routing      5 of 6 items passed   (open in signoff/pending)
+   SIGNOFF OPEN sched (not signed off): 28 passed; open: routing
+
+Its figures are recorded in ``runs/signoff.csv``.
 
 Not run: an A1 layout, the release bars, and DRC with the extra rules, which
 a release of a block this size leaves out too.
