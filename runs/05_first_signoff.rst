@@ -49,6 +49,16 @@ The first whole sign-off passed 27 checks and failed two. Its report read::
          RTL: u_planner.best_high[0], ... point_dwell[0] and 15 more
    figures: setup_slack_ns=0.3115 hold_slack_ns=0.034731 power_mw=24.899
 
+The worst setup path at the slow corner is the age term into the score
+(edge 4 to 5), from the age macro's capture flop at the east edge to the top
+slice::
+
+   Startpoint: u_age.u_macro.q[12]$_DFF_P_
+   Endpoint:   g_slice[0].u_slice.partials[111]$_DFF_P_
+                0.3115   slack (MET)
+
+The worst hold at the fast corner is +0.035 ns, into an SRAM address pin.
+
 The register comparison starts from any matching state, while the
 equivalence proof of the placed netlist starts from reset and proves every
 output equal. The 20 registers (the planner's row high flags and the point's
