@@ -276,7 +276,8 @@ buffers, 5,287 of them flops, and 540,846 um2 of standard cells.
 11. Floorplan
 =============
 
-The outline comes from the measured cell area. Utilization is the
+The outline comes from the measured cell area, and is fixed with the RTL
+freeze at the values below. Utilization is the
 standard-cell area, spare cells included, over the core less the macros, their
 keep-outs and the seams. It is set to 56% with the scan-inserted netlist, at
 an aspect ratio of 1.3. The derivation is given in the table below, from the
