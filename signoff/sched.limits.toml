@@ -72,3 +72,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_point"
 max = 8.0
+
+# Outline, fixed at RTL freeze: 1697.76 x 1315.44 um
+[[goal]]
+figure = "die_area_um2"
+max = 2233302
