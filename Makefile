@@ -18,6 +18,7 @@ PDK_ROOT     ?= /opt/pdk
 FLOW_THREADS := 4
 
 include tools/tools.mk
+include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
 SYNTH_DIR      := $(BUILD)/synth
 SYNTH_NETLIST  := $(SYNTH_DIR)/$(DESIGN).v
@@ -222,6 +223,9 @@ signoff: gds power-sources clock-report check-floorplan xcheck xcheck-fault
 
 ci: equiv early check-floorplan xcheck xcheck-fault
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+# Hand-off views, added checks and the A1 respin
+include $(wildcard mk/*.mk eco/*.mk)
 
 clean:
 	rm -rf $(BUILD)
