@@ -621,10 +621,10 @@ module sched_planner #(
   // score in offset binary below, so one compare ranks two rows.
   logic               best_clk;
   logic [12:0]        best_key         [4];
-  logic               best_high        [4];
+  logic [3:0]         best_high;
   logic [COLUMNS-1:0] best_column      [4];
   logic [12:0]        best_key_next    [4];
-  logic               best_high_next   [4];
+  logic [3:0]         best_high_next;
   logic [COLUMNS-1:0] best_column_next [4];
 
   always_comb begin
