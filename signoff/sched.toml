@@ -82,19 +82,6 @@ from   = ["u_regs.ack_rdata", "u_regs.ack_err"]
 reason = "Read data and error are held in clk_core flops until the request falls, and the bridge reads them only after the synchronized acknowledge."
 
 # ====================================================================
-# Register comparison
-# ====================================================================
-# The register-by-register comparison, which starts from any matching
-# state, finds the next states of these registers different from the
-# RTL's. The equivalence proof of the placed netlist, which starts from
-# reset, proves every output equal, so synthesis used a relation between
-# registers that holds only from reset. Their next states rest on the
-# random runs here.
-[[retimed]]
-registers = ["u_planner.best_high", "u_planner.point_dwell", "u_planner.point_power"]
-reason    = "Their next states differ from the RTL only from start states that reset never reaches; the equivalence proof from reset holds every output, and the random runs check them here."
-
-# ====================================================================
 # Structure
 # ====================================================================
 [[allow]]
