@@ -110,10 +110,6 @@ export SCHED_FUNC_SDC         = $(ROOT_DIR)/constraints/sched_func.sdc
 # Routing
 # ------------------------------------------------------------------
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
-# Vias onto Metal1 pins stay inside the pin. Planar access beside a pin's
-# jog left sub-minimum patches that the open router checker flags.
-export VIA_IN_PIN_MIN_LAYER         = Metal1
-export VIA_IN_PIN_MAX_LAYER         = Metal1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/global_route_post.tcl
 
