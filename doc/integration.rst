@@ -107,3 +107,113 @@ A1 is a metal-only change of A0. Both revisions have the same outline, pins,
 cells and layers below Metal1. Its two additions, the elevation-step halving
 after a reversal and the sticky ``UNDERRUN`` flag with its enable, are given in
 the interface specification, sections 5.3, 7 and 8.
+
+8. Hand-off views
+=================
+
+``make views`` builds the views of both revisions from their routed layouts
+as they stand, and ``make views-a0`` or ``make views-a1`` builds one. The
+layout flow is not started from here, so a revision whose layout is missing
+stops with a message before any tool runs. The views are built, not
+committed. The files lie under ``build/views/a0`` and ``build/views/a1`` as
+given in the table below.
+
+.. table:: Views
+
+   ===========  ==========================  ====================================================
+   View         File                        Made from
+   ===========  ==========================  ====================================================
+   Layout       ``sched.gds``               Copy of the final GDS, with the SRAMs merged in
+   Netlist      ``sched.v``                 Copy of the final Verilog netlist, without fill
+   Abstract     ``sched.lef``               Routed database, with each layer in use blocked
+                                            over the die and the pins as placed
+   Timing       ``lib/sched_CORNER.lib``    Routed database and extracted wires, in a layout
+                                            session with that corner alone loaded
+   Parasitics   ``spef/sched_CORNER.spef``  Extracted by the layout tool with the platform's
+                                            RC rules, in the same session
+   Constraints  ``sdc/sched_MODE.sdc``      Self-contained copy of the mode's constraints
+   ===========  ==========================  ====================================================
+
+The views are made at the three corners in the table below. The SRAMs have no
+view at -40 C, so their -55 C view stands in at the fast corner.
+
+.. table:: Corners
+
+   ====================  ====================================  ======================
+   Corner                Cells                                 SRAMs
+   ====================  ====================================  ======================
+   ``slow_1p08V_125C``   ``sg13g2_stdcell_slow_1p08V_125C``    ``slow_1p08V_125C``
+   ``typ_1p20V_25C``     ``sg13g2_stdcell_typ_1p20V_25C``      ``typ_1p20V_25C``
+   ``fast_1p32V_m40C``   ``sg13g2_stdcell_fast_1p32V_m40C``    ``fast_1p32V_m55C``
+   ====================  ====================================  ======================
+
+The platform's RC rules hold one nominal model, so the three SPEF files carry
+the same wires, and the corners differ in their cells and macros only.
+Sign-off extracts its wires with more capacitance at the slow corner and less
+at the fast one. The views are therefore slightly optimistic against
+sign-off, for setup at the slow corner and for hold at the fast one.
+
+The timing views are written from the functional constraints with the
+``set_driving_cell`` lines taken out, because a timing model can count the
+driving cell of the clock port into each arc. On A0 the slow view came out
+the same with and without them. Each corner is written in a session of its
+own, because a view written with several corners loaded can take the slow
+corner's clock-to-output. The views cover the functional mode, with
+``scan_mode`` at 0. Port delays and loads do not enter the model, but the 5%
+derates of the constraints do, early and late, so a derate that the chip
+puts on the block's arcs counts twice. The model leaves out exceptions with ``-to``,
+which can only make it tighter than the layout. Each such exception in the
+constraints starts at a clock or at a register inside the block, so none of
+them applies to a port arc.
+
+The constraints come in two modes, ``func`` from ``constraints/sched_func.sdc``
+and ``shift`` from ``constraints/sched_shift.sdc``. Both source the sign-off
+helper that sets port budgets from the mean clock arrival at the registers,
+which the chip does not have. The copies run each mode on the routed layout
+with all three corners and their SPEF loaded, and write the helper's result
+out as the register clock pin that it chose (``-reference_pin``). Pin and
+instance names are those inside the block. The copies set propagated clocks
+only where ``::clock_tree_built`` is 1, as in the block's flow, so the chip
+must set it before reading them.
+
+The clock-to-output times of the timing views, with a 0.1 ns slew at the clock
+port and 10 fF on each output, are given in the table below (A0, from
+``make views-a0`` on the layout in ``build/sched``). They include the clock
+tree inside the block.
+
+.. table:: Clock-to-output, longest of each interface (ns)
+
+   ======================  ========  ===========  ========
+   Outputs                 Slow      Typical      Fast
+   ======================  ========  ===========  ========
+   ``trk_ready``           4.380     2.761        1.831
+   ``path_*``              3.808     2.397        1.581
+   ``apb_*``               0.966     0.627        0.427
+   ``scan_out[*]``         4.144     2.627        1.734
+   ======================  ========  ===========  ========
+
+Each run of ``make views-a0`` or ``make views-a1`` checks its views as given
+in the table below, and ``make views-fault`` shows each check failing on a bad
+input. The bad abstract and the changes to the constraints lie in
+``tests/cases/views_bad``.
+
+.. table:: Checks of the views
+
+   ===========  ==========================================================  ================================
+   Check        Method                                                      Failing case
+   ===========  ==========================================================  ================================
+   Corners      Each Liberty view is read back alone into OpenSTA and       A0's slow and fast views swapped
+                placed in a test top. Each clock-to-output time, and each
+                setup time taken with ideal clocks, must fall from slow to
+                typical and from typical to fast.
+   Pins         The abstract's size, pin names, directions, uses and        An abstract with four faults
+                shapes must equal the DEF's die and pins.
+   Constraints  The copy is read back alone, and the constraints that the   A copy with two lines changed
+                layout tool then writes must equal those from the source.
+   ===========  ==========================================================  ================================
+
+On A0 the corner check compared 81 clock-to-output and 101 setup arcs. The 29
+inputs without a setup arc are ``scan_mode``, held at 0, and the 28 data bits
+that the block does not read. The pin check compared 215 pins with 351 shapes,
+and the constraint check 836 constraints in ``func`` and 835 in ``shift``. All
+three passed. The views of A1 have not been made or checked yet.

@@ -1,0 +1,201 @@
+# ====================================================================
+# views.mk : hand-off views of the A0 and A1 layouts
+# ====================================================================
+
+.PHONY: views views-a0 views-a1 views-fault view-files view-faults
+
+VIEWS_DIR := build/views
+
+# The views take each layout as it stands and never start the layout
+# flow, which other work may have left out of date. Each revision is
+# built by a make call of its own on its source folder and database.
+VIEWS_A0_SOURCE   ?= $(BUILD)
+VIEWS_A0_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_A1_SOURCE   ?= build/a1
+VIEWS_A1_DATABASE ?= $(VIEWS_A1_SOURCE)/flow/results/ihp-sg13g2/$(DESIGN)/eco_a1/6_final.odb
+
+views: views-a0 views-a1
+
+views-a0:
+	$(MAKE) --no-print-directory view-files VIEW_REVISION=a0 \
+	    VIEW_SOURCE=$(VIEWS_A0_SOURCE) VIEW_DATABASE=$(VIEWS_A0_DATABASE)
+
+views-a1:
+	$(MAKE) --no-print-directory view-files VIEW_REVISION=a1 \
+	    VIEW_SOURCE=$(VIEWS_A1_SOURCE) VIEW_DATABASE=$(VIEWS_A1_DATABASE)
+
+# ====================================================================
+# Corners and modes
+# ====================================================================
+# The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
+VIEW_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES    := func shift
+VIEW_RULES    := $(PLATFORM_DIR)/rcx_patterns.rules
+VIEW_THREADS  := 4
+
+VIEW_SRAM_slow_1p08V_125C := slow_1p08V_125C
+VIEW_SRAM_typ_1p20V_25C   := typ_1p20V_25C
+VIEW_SRAM_fast_1p32V_m40C := fast_1p32V_m55C
+
+view-libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
+            $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_$(VIEW_SRAM_$(1)).lib)
+
+# ====================================================================
+# Views of one revision
+# ====================================================================
+VIEW_OUT     = $(VIEWS_DIR)/$(VIEW_REVISION)
+VIEW_INPUTS  = $(VIEW_SOURCE)/final/$(DESIGN).gds $(VIEW_SOURCE)/final/$(DESIGN).v \
+               $(VIEW_SOURCE)/final/$(DESIGN).def $(VIEW_DATABASE)
+VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/lib/$(DESIGN)_$(corner).lib)
+VIEW_SPEF    = $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/spef/$(DESIGN)_$(corner).spef)
+VIEW_SDC     = $(foreach mode,$(VIEW_MODES),$(VIEW_OUT)/sdc/$(DESIGN)_$(mode).sdc)
+VIEW_CHECKS  = $(VIEW_OUT)/checks/corners.txt $(VIEW_OUT)/checks/pins.txt \
+               $(foreach mode,$(VIEW_MODES),$(VIEW_OUT)/checks/sdc_$(mode).txt)
+
+VIEW_LAYOUT_RUN   = $(LAYOUT_EXE) -no_init -no_splash -threads $(VIEW_THREADS) -exit
+VIEW_CORNER_LIBS  = $(foreach corner,$(VIEW_CORNERS),$(corner) {$(strip $(call view-libs,$(corner)))})
+VIEW_CORNER_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(corner) $(VIEW_OUT)/spef/$(DESIGN)_$(corner).spef)
+
+VIEW_LOGS         = $(VIEW_OUT)/logs
+
+# Tables and written constraints stay for the checks' reports
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/checks/arcs_$(corner).txt) \
+            $(foreach mode,$(VIEW_MODES),$(VIEW_OUT)/work/$(DESIGN)_$(mode)_source_written.sdc)
+
+view-files: $(VIEW_OUT)/$(DESIGN).gds $(VIEW_OUT)/$(DESIGN).v $(VIEW_OUT)/$(DESIGN).lef \
+            $(VIEW_LIBERTY) $(VIEW_SPEF) $(VIEW_SDC) $(VIEW_CHECKS)
+	@cat $(VIEW_CHECKS) | grep -E '^(CORNERS|PINS|SDC) '
+	@echo 'Views of $(VIEW_REVISION) in $(VIEW_OUT)'
+
+# A revision that is not built stops here, before any tool starts.
+# The stamp changes only with the content of the inputs.
+$(VIEW_OUT)/inputs.md5: FORCE
+	@for input in $(filter-out $(VIEW_DATABASE),$(VIEW_INPUTS)); do \
+	    test -s $$input || { echo "$(VIEW_REVISION) is not built: $$input is missing"; exit 1; }; done
+	@test -s $(VIEW_DATABASE) || { echo "$(VIEW_REVISION) has no routed database at $(VIEW_DATABASE)" \
+	    "(set VIEWS_A0_DATABASE or VIEWS_A1_DATABASE)"; exit 1; }
+	@mkdir -p $(@D)
+	@md5sum $(VIEW_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ====================================================================
+# Layout, netlist and abstract
+# ====================================================================
+$(VIEW_OUT)/$(DESIGN).gds: $(VIEW_OUT)/inputs.md5
+	cp $(VIEW_SOURCE)/final/$(DESIGN).gds $@
+
+$(VIEW_OUT)/$(DESIGN).v: $(VIEW_OUT)/inputs.md5
+	cp $(VIEW_SOURCE)/final/$(DESIGN).v $@
+
+$(VIEW_OUT)/$(DESIGN).lef: $(VIEW_OUT)/inputs.md5 scripts/views/abstract.tcl
+	@mkdir -p $(VIEW_LOGS)
+	VIEW_ODB=$(VIEW_DATABASE) VIEW_LEF=$@ $(VIEW_LAYOUT_RUN) scripts/views/abstract.tcl \
+	    > $(VIEW_LOGS)/abstract.log 2>&1 || { tail -20 $(VIEW_LOGS)/abstract.log; exit 1; }
+
+# ====================================================================
+# Parasitics and Liberty, one layout session a corner
+# ====================================================================
+# The platform's rules hold one nominal model, so every corner gets the
+# same wires and differs in its cells and macros.
+# Liberty views come from the functional constraints without the
+# driving cell, which a timing model can count into every arc.
+$(VIEW_OUT)/work/$(DESIGN)_func_views.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $@.new
+	! grep -n 'set_driving_cell' $@.new
+	mv $@.new $@
+
+$(VIEW_OUT)/lib/$(DESIGN)_%.lib $(VIEW_OUT)/spef/$(DESIGN)_%.spef: $(VIEW_OUT)/work/$(DESIGN)_func_views.sdc \
+        $(VIEW_OUT)/inputs.md5 scripts/views/timing_view.tcl
+	@mkdir -p $(VIEW_OUT)/lib $(VIEW_OUT)/spef $(VIEW_LOGS)
+	VIEW_LIBS='$(strip $(call view-libs,$*))' VIEW_ODB=$(VIEW_DATABASE) \
+	    VIEW_RULES=$(VIEW_RULES) VIEW_SDC=$< VIEW_LIBRARY=$(DESIGN)_$* \
+	    VIEW_SPEF=$(VIEW_OUT)/spef/$(DESIGN)_$*.spef VIEW_LIBERTY=$(VIEW_OUT)/lib/$(DESIGN)_$*.lib \
+	    $(VIEW_LAYOUT_RUN) scripts/views/timing_view.tcl \
+	    > $(VIEW_LOGS)/timing_$*.log 2>&1 || { tail -20 $(VIEW_LOGS)/timing_$*.log; exit 1; }
+
+# ====================================================================
+# Constraints by mode
+# ====================================================================
+# Each mode's constraints are run on the routed layout at all corners,
+# and the values of the helpers they source are written out.
+$(VIEW_OUT)/sdc/$(DESIGN)_%.sdc $(VIEW_OUT)/work/$(DESIGN)_%_source_written.sdc: constraints/sched_%.sdc $(VIEW_SPEF) \
+        scripts/views/sdc_copy.tcl
+	@mkdir -p $(VIEW_OUT)/sdc $(VIEW_OUT)/work $(VIEW_LOGS)
+	VIEW_CORNER_LIBS='$(strip $(VIEW_CORNER_LIBS))' VIEW_CORNER_SPEFS='$(strip $(VIEW_CORNER_SPEFS))' \
+	    VIEW_ODB=$(VIEW_DATABASE) VIEW_SDC_SOURCE=$< VIEW_SDC_COPY=$(VIEW_OUT)/sdc/$(DESIGN)_$*.sdc \
+	    VIEW_SDC_WRITTEN=$(VIEW_OUT)/work/$(DESIGN)_$*_source_written.sdc \
+	    $(VIEW_LAYOUT_RUN) scripts/views/sdc_copy.tcl \
+	    > $(VIEW_LOGS)/sdc_$*.log 2>&1 || { tail -20 $(VIEW_LOGS)/sdc_$*.log; exit 1; }
+
+# ====================================================================
+# Checks
+# ====================================================================
+# A copy is read back alone, and the layout tool must then hold exactly
+# the constraints that the source gave it. $(1) is the copy, $(2) the
+# constraints written from the source and $(3) the report.
+define view-sdc-check
+VIEW_CORNER_LIBS='$(strip $(VIEW_CORNER_LIBS))' VIEW_CORNER_SPEFS='$(strip $(VIEW_CORNER_SPEFS))' \
+    VIEW_ODB=$(VIEW_DATABASE) VIEW_SDC_COPY=$(1) VIEW_SDC_WRITTEN=$(basename $(3))_written.sdc \
+    $(VIEW_LAYOUT_RUN) scripts/views/sdc_reread.tcl \
+    > $(basename $(3)).log 2>&1 || { tail -20 $(basename $(3)).log; exit 1; }
+if diff <(grep -v '^#' $(2)) <(grep -v '^#' $(basename $(3))_written.sdc) > $(basename $(3)).diff; then \
+    echo "SDC PASS: $(1) gives the $$(grep -vc '^#' $(2)) constraints of the source" > $(3); \
+else \
+    echo "SDC FAIL: $(1) differs from the source in $$(grep -c '^[<>]' $(basename $(3)).diff) lines" > $(3); fi
+cat $(3)
+endef
+
+$(VIEW_OUT)/checks/sdc_%.txt: $(VIEW_OUT)/sdc/$(DESIGN)_%.sdc $(VIEW_OUT)/work/$(DESIGN)_%_source_written.sdc \
+        scripts/views/sdc_reread.tcl
+	@mkdir -p $(@D)
+	$(call view-sdc-check,$<,$(word 2,$^),$@)
+	grep -q '^SDC PASS' $@
+
+$(VIEW_OUT)/checks/pins.txt: $(VIEW_OUT)/$(DESIGN).lef scripts/views/check_pins.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/views/check_pins.tcl $@ $< $(VIEW_SOURCE)/final/$(DESIGN).def
+
+# Each Liberty view is read back alone and timed in a test top
+$(VIEW_OUT)/checks/arcs_%.txt: $(VIEW_OUT)/lib/$(DESIGN)_%.lib scripts/views/liberty_arcs.tcl
+	@mkdir -p $(@D) $(VIEW_OUT)/work $(VIEW_LOGS)
+	VIEW_LIBERTY=$< VIEW_CELL=$(DESIGN) VIEW_CLOCKS='clk_core clk_apb' \
+	    VIEW_TOP=$(VIEW_OUT)/work/arcs_top_$*.v VIEW_ARCS=$@ sta -no_init -no_splash -exit scripts/views/liberty_arcs.tcl \
+	    > $(VIEW_LOGS)/arcs_$*.log 2>&1 || { tail -20 $(VIEW_LOGS)/arcs_$*.log; exit 1; }
+
+$(VIEW_OUT)/checks/corners.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/checks/arcs_$(corner).txt) \
+        scripts/views/compare_corners.tcl
+	tclsh scripts/views/compare_corners.tcl $@ $(filter %.txt,$^)
+
+# ====================================================================
+# Failing cases
+# ====================================================================
+# Each check must fail once on a bad input: the corner check on A0's
+# slow and fast views swapped, the pin check on a small abstract that
+# disagrees with its DEF, and the constraint check on a copy with two
+# constraints changed.
+VIEW_FAULT_DIR := $(VIEWS_DIR)/fault
+VIEW_BAD_DIR   := tests/cases/views_bad
+
+views-fault: views-a0
+	$(MAKE) --no-print-directory view-faults VIEW_REVISION=a0 \
+	    VIEW_SOURCE=$(VIEWS_A0_SOURCE) VIEW_DATABASE=$(VIEWS_A0_DATABASE)
+
+view-faults:
+	rm -rf $(VIEW_FAULT_DIR) && mkdir -p $(VIEW_FAULT_DIR)
+	if tclsh scripts/views/compare_corners.tcl $(VIEW_FAULT_DIR)/corners.txt $(VIEW_OUT)/checks/arcs_fast_1p32V_m40C.txt \
+	    $(VIEW_OUT)/checks/arcs_typ_1p20V_25C.txt $(VIEW_OUT)/checks/arcs_slow_1p08V_125C.txt; then \
+	    echo 'the corner check passed swapped views'; exit 1; fi
+	grep -q '^clock_to_output trk_ready ' $(VIEW_FAULT_DIR)/corners.txt
+	grep -q '^CORNERS FAIL' $(VIEW_FAULT_DIR)/corners.txt
+	if tclsh scripts/views/check_pins.tcl $(VIEW_FAULT_DIR)/pins.txt $(VIEW_BAD_DIR)/bad.lef $(VIEW_BAD_DIR)/bad.def; then \
+	    echo 'the pin check passed a wrong abstract'; exit 1; fi
+	grep -q '^size: LEF' $(VIEW_FAULT_DIR)/pins.txt
+	grep -q '^path_valid: direction INPUT in the LEF, OUTPUT in the DEF' $(VIEW_FAULT_DIR)/pins.txt
+	grep -q '^scan_out\[0\]: in the DEF only' $(VIEW_FAULT_DIR)/pins.txt
+	grep -q '^trk_valid: shapes differ' $(VIEW_FAULT_DIR)/pins.txt
+	sed -f $(VIEW_BAD_DIR)/bad_copy.sed $(VIEW_OUT)/sdc/$(DESIGN)_func.sdc > $(VIEW_FAULT_DIR)/$(DESIGN)_func.sdc
+	! cmp -s $(VIEW_OUT)/sdc/$(DESIGN)_func.sdc $(VIEW_FAULT_DIR)/$(DESIGN)_func.sdc
+	$(call view-sdc-check,$(VIEW_FAULT_DIR)/$(DESIGN)_func.sdc,$(VIEW_OUT)/work/$(DESIGN)_func_source_written.sdc,$(VIEW_FAULT_DIR)/sdc_func.txt)
+	grep -q '^SDC FAIL' $(VIEW_FAULT_DIR)/sdc_func.txt
+	echo 'the corner, pin and constraint checks caught their failing cases'
