@@ -1,0 +1,24 @@
+# ====================================================================
+# checks.mk : simulator commands of the netlist checks
+# ====================================================================
+
+# ====================================================================
+# Four-state reset check on the routed netlist
+# ====================================================================
+# The netlist runs from unknown flops with the kit's cell models and no
+# timing, as in the scan shift check. The reset bench is the RTL's own,
+# with XCHECK_NETLIST defined so that scan_out is reported, not judged.
+define four-state-netlist-check
+test -s $(XCHECK_NETLIST) || { echo 'no netlist $(XCHECK_NETLIST)'; exit 1; }
+mkdir -p $(XCHECK_NETLIST_DIR)
+printf '%s\n' $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
+    $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(XCHECK_NETLIST) tests/xcheck/sched_xcheck_tb.sv > $(XCHECK_NETLIST_DIR)/files.f
+poppy sim -DFUNCTIONAL -DXCHECK_NETLIST -nospecify --threads $(FLOW_THREADS) --build-threads $(FLOW_THREADS) \
+    -f $(XCHECK_NETLIST_DIR)/files.f --top sched_xcheck_tb > $(XCHECK_NETLIST_DIR)/sim.log 2>&1 \
+    && grep -q '^XCHECK PASS' $(XCHECK_NETLIST_DIR)/sim.log \
+    || { grep -i -m8 -E 'error|XCHECK' $(XCHECK_NETLIST_DIR)/sim.log; exit 1; }
+grep '^XCHECK' $(XCHECK_NETLIST_DIR)/sim.log
+endef
