@@ -52,10 +52,20 @@ module sched_xcheck_tb;
 
   // Control outputs
   // Data outputs may stay unknown while their valid or ready is low.
+  // scan_out is undefined in functional mode. The RTL ties it low, but a
+  // netlist drives it from the last flop of each chain, which may be a
+  // data flop without reset, so it is judged on the RTL only.
+`ifdef XCHECK_NETLIST
+  wire scan_out_unknown = 1'b0;
+`else
+  wire scan_out_unknown = $isunknown(scan_out);
+`endif
+
   always @(posedge clk_core) begin
-    if (judging && ($isunknown(trk_ready) || $isunknown(path_valid) || $isunknown(scan_out))) begin
+    if (judging && ($isunknown(trk_ready) || $isunknown(path_valid) || scan_out_unknown)) begin
       unknowns++;
-      $error("unknown core control output at %0t: trk_ready=%b path_valid=%b", $time, trk_ready, path_valid);
+      $error("unknown core control output at %0t: trk_ready=%b path_valid=%b scan_out=%b",
+             $time, trk_ready, path_valid, scan_out);
     end
   end
 
@@ -96,6 +106,9 @@ module sched_xcheck_tb;
     repeat (400) @(posedge clk_core);
     path_ready = 1'b1;
     repeat (400) @(posedge clk_core);
+`ifdef XCHECK_NETLIST
+    $display("XCHECK NOTE scan_out %b, not judged", scan_out);
+`endif
     if (unknowns == 0) begin
       $display("XCHECK PASS");
     end else begin
