@@ -168,9 +168,9 @@ them applies to a port arc.
 
 The constraints come in two modes, ``func`` from ``constraints/sched_func.sdc``
 and ``shift`` from ``constraints/sched_shift.sdc``. Both source the sign-off
-helper that sets port budgets from the mean clock arrival at the registers,
+procedure that sets port budgets from the mean clock arrival at the registers,
 which the chip does not have. The copies run each mode on the routed layout
-with all three corners and their SPEF loaded, and write the helper's result
+with all three corners and their SPEF loaded, and write that procedure's result
 out as the register clock pin that it chose (``-reference_pin``). Pin and
 instance names are those inside the block. The copies set propagated clocks
 only where ``::clock_tree_built`` is 1, as in the block's flow, so the chip

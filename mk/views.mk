@@ -118,7 +118,7 @@ $(VIEW_OUT)/lib/$(DESIGN)_%.lib $(VIEW_OUT)/spef/$(DESIGN)_%.spef: $(VIEW_OUT)/w
 # Constraints by mode
 # ====================================================================
 # Each mode's constraints are run on the routed layout at all corners,
-# and the values of the helpers they source are written out.
+# and the values of the procedures they source are written out.
 $(VIEW_OUT)/sdc/$(DESIGN)_%.sdc $(VIEW_OUT)/work/$(DESIGN)_%_source_written.sdc: constraints/sched_%.sdc $(VIEW_SPEF) \
         scripts/views/sdc_copy.tcl
 	@mkdir -p $(VIEW_OUT)/sdc $(VIEW_OUT)/work $(VIEW_LOGS)

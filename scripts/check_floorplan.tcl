@@ -77,7 +77,7 @@ proc setting { name } {
 }
 
 # ------------------------------------------------------------------
-# Geometry helpers, in microns
+# Geometry procedures, in microns
 # ------------------------------------------------------------------
 proc load_def { def } {
   if { [[ord::get_db] getChip] != "NULL" } {

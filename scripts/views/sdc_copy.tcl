@@ -20,10 +20,10 @@ set ::clock_tree_built 1
 set before [info commands]
 read_sdc $::env(VIEW_SDC_SOURCE)
 write_sdc -digits 6 $::env(VIEW_SDC_WRITTEN)
-set helpers {}
+set sourced_procs {}
 foreach name [info commands] {
   if { $name ni $before } {
-    lappend helpers $name
+    lappend sourced_procs $name
   }
 }
 
@@ -39,7 +39,7 @@ proc literal { value } {
     if { [sta::is_object $word] && [sta::object_type $word] eq "Pin" } {
       lappend words "\[get_pins {[get_full_name $word]}\]"
     } elseif { [sta::is_object $word] } {
-      utl::error FLW 72 "A helper gave a [sta::object_type $word], which the copy can't name."
+      utl::error FLW 72 "A sourced procedure gave a [sta::object_type $word], which the copy can't name."
     } else {
       lappend words [list $word]
     }
@@ -62,7 +62,7 @@ while { [gets $source line] >= 0 } {
   if { [regexp {^\s*source\s+(\S+)\s*$} $text -> file] } {
     puts $copy "# The values that $file gave on this layout are written out below."
   } elseif { [regexp {^\s*set\s+(\w+)\s+\[(\w+)\s+([^\]]*)\]\s*$} $text -> name call arguments]
-             && $call in $helpers } {
+             && $call in $sourced_procs } {
     puts $copy "set $name [literal [uplevel #0 [list $call {*}$arguments]]]"
   } else {
     puts $copy $text
@@ -77,7 +77,7 @@ close $copy
 set file [open $::env(VIEW_SDC_COPY).new]
 set lines [split [read $file] "\n"]
 close $file
-foreach name [concat source $helpers] {
+foreach name [concat source $sourced_procs] {
   set found [lsearch -regexp -inline $lines "^\[^#\]*(^|\\\[|;)\\s*$name\\M"]
   if { $found ne "" } {
     utl::error FLW 71 "The copy still calls $name: $found"
