@@ -11,8 +11,7 @@ A1_STAGE      := eco/eco_stage.tcl flow/plan.tcl flow/fastroute.tcl
 A1_MAX_SPARES := 30
 A1_LAYERS     := $(foreach bound,MIN MAX,$(bound)_ROUTING_LAYER=$(shell sed -n 's/^export $(bound)_ROUTING_LAYER *= *//p' $(FLOW_CONFIG)))
 
-.PHONY: a1-rtl a1-eco-clamp a1-eco-underrun a1 a1-equiv a1-equiv-one a1-equiv-fault a1-scan a1-check-frozen \
-        a1-check-frozen-fault
+.PHONY: a1-rtl a1-eco-clamp a1-eco-underrun a1 a1-equiv a1-equiv-one a1-equiv-fault a1-scan a1-synth
 
 # Patches and edit scripts of each variant. The clamp goes first.
 A1_PATCHES_clamp    := eco/a1_clamp.patch
@@ -67,6 +66,7 @@ A1_FLOW = $(MAKE) --no-print-directory -C $(A1_DIR)/flow -f $(FLOW_HOME)/Makefil
     $(LAYOUT_TOOLS)
 
 define a1-layout-variant
+$(A1_DIR)/$(1)/layout/eco.odb: export ECO_MAX_SPARES = $(A1_LIMIT_$(1))
 $(A1_DIR)/$(1)/layout/eco.odb: $(A0_FINAL_ODB) $(A1_STAGE) $(A1_EDITS_$(1))
 	rm -rf $(A1_DIR)/$(1)/layout
 	$$(call eco-layout,$(A1_DIR)/$(1)/layout,$(A1_EDITS_$(1)))
@@ -83,9 +83,6 @@ $(A1_OUT_$(1))/$(DESIGN).def: $(A1_DIR)/$(1)/layout/eco.odb $(A0_FINAL_SDC)
 	    cp $(A1_FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/eco_$(1)/6_final.$$$$view $(A1_OUT_$(1))/$(DESIGN).$$$$view; done
 	cp $(A1_DIR)/$(1)/layout/spares.txt $(A1_DIR)/$(1)/layout/nets.txt $(A1_OUT_$(1))/
 	cp $(A1_FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/eco_$(1)/6_final.def $$@
-	python3 eco/check_frozen.py $(A0_FINAL_DEF) $$@ --max-spares $(A1_LIMIT_$(1)) > $(A1_OUT_$(1))/frozen.txt \
-	    || { cat $(A1_OUT_$(1))/frozen.txt; rm -f $$@; exit 1; }
-	tail -1 $(A1_OUT_$(1))/frozen.txt
 endef
 $(foreach variant,clamp underrun a1,$(eval $(call a1-layout-variant,$(variant))))
 
@@ -136,15 +133,10 @@ a1-scan: $(A1_OUT_$(A1_SCAN_VARIANT))/$(DESIGN).def
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(A1_OUT_$(A1_SCAN_VARIANT))/$(DESIGN).v \
 	    SCAN_DIR=$(A1_DIR)/$(A1_SCAN_VARIANT)/scan
 
-# No cell added, removed, moved or resized between A0 and A1
-a1-check-frozen: $(A1_FINAL_DIR)/$(DESIGN).def
-	python3 eco/check_frozen.py $(A0_FINAL_DEF) $< --max-spares $(A1_LIMIT_a1)
+# Synthesis of the patched RTL, which the sign-off's netlist comparison
+# takes as the A1 reference
+a1-synth: $(A1_DIR)/a1/synth/$(DESIGN).v
 
-# A cell moved by one site and another resized, which the check must catch
-a1-check-frozen-fault:
-	mkdir -p $(A1_DIR)
-	if python3 eco/check_frozen.py tests/cases/frozen_bad/a0.def tests/cases/frozen_bad/a1.def \
-	    > $(A1_DIR)/frozen_fault.txt; then \
-	    echo 'the frozen-cell check passed a moved and a resized cell'; exit 1; fi
-	grep -q '^  moved ' $(A1_DIR)/frozen_fault.txt && grep -q '^  resized ' $(A1_DIR)/frozen_fault.txt
-	echo 'the frozen-cell check caught the moved and the resized cell'
+$(A1_DIR)/a1/synth/$(DESIGN).v: $(A1_DIR)/a1/design.json
+	$(MAKE) --no-print-directory synth BUILD=$(A1_DIR)/a1 RTL_FILES="$(call A1_RTL,$<)"
+

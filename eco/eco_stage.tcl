@@ -365,3 +365,6 @@ close $report
 
 puts [format "ECO spares used: %d, nets touched: %d, reroute %.1f s, antenna violations: %d" \
   [llength $::eco_used_spares] [llength $::eco_touched_nets] $route_seconds $antenna_count]
+if { [info exists ::env(ECO_MAX_SPARES)] && [llength $::eco_used_spares] > $::env(ECO_MAX_SPARES) } {
+  utl::error ECO 13 "[llength $::eco_used_spares] spare cells used, over the limit of $::env(ECO_MAX_SPARES)."
+}
