@@ -216,13 +216,20 @@ early: $(PLACED_DEF)
 power-sources: $(FINAL_DIR)/$(DESIGN).def
 	python3 scripts/power_sources.py $< signoff/sched_power.toml
 
-# Whole sign-off from the committed files, with the project's own checks
+# Whole sign-off of A0 and A1 from the committed files, with the
+# project's own checks. The A1 respin is built on the routed A0 layout.
 signoff: gds power-sources clock-report check-floorplan xcheck xcheck-fault
-	$(MAKE) --no-print-directory scan-shift scan-shift-fault
-	signoff run signoff/$(DESIGN).toml -j $(LATE_THREADS) --out build/signoff/$(DESIGN)
+	$(MAKE) --no-print-directory scan-shift scan-shift-fault xcheck-netlist xcheck-netlist-fault
+	$(MAKE) --no-print-directory a1-rtl a1-synth a1 a1-equiv a1-equiv-fault a1-scan
+	$(MAKE) --no-print-directory xor xor-fault views views-fault
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(LATE_THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN)_a1.toml -j $(LATE_THREADS) --out build/signoff/$(DESIGN)_a1 || status=1; \
+	exit $$status
 
-ci: equiv early check-floorplan xcheck xcheck-fault
+ci: equiv early check-floorplan xcheck xcheck-fault a1-rtl
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run signoff/$(DESIGN)_a1.toml --only lock,design,bench --out build/signoff/ci_a1
 
 # Hand-off views, added checks and the A1 respin
 include $(wildcard mk/*.mk eco/*.mk)
