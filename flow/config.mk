@@ -94,11 +94,14 @@ export TNS_END_PERCENT        = 100
 # ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
-# The cells' fanout limit of 8 binds the tree too, so leaf clusters
-# hold 8 sinks at most. Buffers stand at most 160 um apart.
+# The core clock's trunk, taps, gate buffers and balance come from
+# clock_tree.tcl, which then runs the tree builder on the tap and gate
+# nets. The cells' fanout limit of 8 binds the leaves too, so clusters
+# hold 8 sinks at most. The tap nets are short, so a buffer distance of
+# 500 um adds no stage that the balance would then have to match.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 160
-export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export CTS_BUF_DISTANCE       = 500
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
 
 # Port budgets count from the built tree, so timing is repaired in
 # POST_CTS_TCL after the constraints are read again.

@@ -1,0 +1,483 @@
+# ====================================================================
+# clock_tree.tcl : core clock trunk, taps and balance
+# ====================================================================
+
+source [file join [file dirname [info script]] cts_pre.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Cells, and the delay of one chain stage at the slow corner in ns
+set trunk_cell sg13g2_buf_16
+set tap_cell   sg13g2_buf_8
+set gate_cell  sg13g2_buf_4
+set delay_cell sg13g2_buf_2
+set delay_time 0.1
+set trim_cell  sg13g2_buf_4
+
+proc microns { value } {
+  return [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }]
+}
+
+proc pin_location { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  return [list [microns $x] [microns $y]]
+}
+
+proc distance { from to } {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  return [expr { abs($x1 - $x2) + abs($y1 - $y2) }]
+}
+
+proc centroid { points } {
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach point $points {
+    lassign $point x y
+    set x_sum [expr { $x_sum + $x }]
+    set y_sum [expr { $y_sum + $y }]
+  }
+  set count [llength $points]
+  return [list [expr { $x_sum / $count }] [expr { $y_sum / $count }]]
+}
+
+proc nearest { centers location } {
+  set best ""
+  set best_distance 1e12
+  dict for {name center} $centers {
+    set span [distance $location $center]
+    if { $span < $best_distance } {
+      set best $name
+      set best_distance $span
+    }
+  }
+  return $best
+}
+
+# One buffer placed at a location that takes over the given load pins.
+# The new instance and the net it drives are returned as database
+# objects.
+proc add_buffer { name cell loads location } {
+  set pins {}
+  foreach iterm $loads {
+    lappend pins [get_pins [$iterm getName]]
+  }
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+    -buffer_name $name -net_name $name]
+  set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+  return [list $inst [[$inst findITerm X] getNet]]
+}
+
+# ------------------------------------------------------------------
+# Bank column and slice channels
+# ------------------------------------------------------------------
+# Bank A of each slice sits above its channel and bank B below it,
+# both with their clock pins on the channel side.
+set clock_port [$block findBTerm clk_core]
+set core_net [$clock_port getNet]
+set core_box [$block getCoreArea]
+set column_west 1e9
+set column_east -1e9
+set channel_bottom [dict create]
+set channel_top [dict create]
+set memory_groups [dict create]
+
+foreach iterm [$core_net getITerms] {
+  set inst [$iterm getInst]
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if { [regexp {slice\D{0,3}(\d)} $name -> slice]
+       && [regexp -nocase {bank_?([ab])[^a-z]} "$name." -> bank] } {
+    set column_west [expr { min($column_west, [microns [$box xMin]]) }]
+    set column_east [expr { max($column_east, [microns [$box xMax]]) }]
+    if { [string tolower $bank] == "a" } {
+      dict set channel_top $slice [microns [$box yMin]]
+    } else {
+      dict set channel_bottom $slice [microns [$box yMax]]
+    }
+    dict lappend memory_groups $slice $iterm
+  } else {
+    dict lappend memory_groups east $iterm
+  }
+}
+
+set slices [lsort -integer [dict keys $channel_top]]
+if { [llength $slices] != 4 || [llength [dict keys $channel_bottom]] != 4 } {
+  utl::error FLW 80 "Expected four slice channels, found [llength $slices]."
+}
+set row_y [dict create]
+foreach slice $slices {
+  dict set row_y $slice [expr { ([dict get $channel_bottom $slice] + [dict get $channel_top $slice]) / 2.0 }]
+}
+
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set spine_x [microns [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }]]
+set port_y [microns [$port_box yMax]]
+set east_width [expr { [microns [$core_box xMax]] - $column_east }]
+
+# ------------------------------------------------------------------
+# Gated branches
+# ------------------------------------------------------------------
+# The placer leaves each clock gate beside its enable logic, up to
+# 600 um from the registers that it clocks. Every gate is moved to the
+# centroid of its registers to keep its branch short, since the enable
+# has most of a cycle to spare. The gate is a weak cell, and drove the
+# first inverter of its tree with 0.3 ns edges, so it gets a buffer of
+# its own beside it. The gated trees are built first, so that the taps
+# above them see the time that each branch takes.
+set registers {}
+foreach iterm [$core_net getITerms] {
+  set inst [$iterm getInst]
+  if { ![[$inst getMaster] isBlock] && [$inst findITerm GCLK] == "NULL" } {
+    lappend registers $iterm
+  }
+}
+
+set gated_nets {}
+set gate_pins {}
+foreach inst [$block getInsts] {
+  set gated_clock [$inst findITerm GCLK]
+  if { $gated_clock == "NULL" || [$gated_clock getNet] == "NULL" } {
+    continue
+  }
+  set loads {}
+  foreach iterm [[$gated_clock getNet] getITerms] {
+    if { [$iterm getInst] != $inst } {
+      lappend loads $iterm
+    }
+  }
+  lassign [centroid [lmap iterm $loads { pin_location $iterm }]] x y
+  $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  lassign [add_buffer clock_gated $gate_cell $loads [list $x $y]] gate_buffer gated_net
+  lappend gated_nets [$gated_net getName]
+  lappend gate_pins [$inst findITerm CLK]
+}
+detailed_placement
+clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated_nets
+
+# ------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------
+# Each slice row has three tap sites, one in its channel and two in the
+# east region. Each site holds a tap for the registers outside the gates
+# and, a stage higher, one for the clock gates, because the gated
+# branches take the longest. Sites start at fixed points and move to the
+# centroid of the pins nearest to them, channel sites staying inside
+# their channel.
+set tap_sites [dict create]
+foreach slice $slices {
+  set y [dict get $row_y $slice]
+  set channel_x [lindex [centroid [lmap iterm [dict get $memory_groups $slice] { pin_location $iterm }]] 0]
+  dict set tap_sites channel_$slice [list $channel_x $y]
+  foreach part {1 3} {
+    dict set tap_sites east_${slice}_$part [list [expr { $column_east + $east_width * $part / 4.0 }] $y]
+  }
+}
+
+proc site_members { sites pins } {
+  set members [dict create]
+  foreach iterm $pins {
+    dict lappend members [nearest $sites [pin_location $iterm]] $iterm
+  }
+  return $members
+}
+
+proc site_centers { members channels } {
+  set centers [dict create]
+  dict for {site loads} $members {
+    lassign [centroid [lmap iterm $loads { pin_location $iterm }]] x y
+    if { [regexp {channel_(\d)} $site -> slice] } {
+      lassign [dict get $channels $slice] x1 y1 x2 y2
+      set x [expr { min(max($x, $x1), $x2) }]
+      set y [expr { min(max($y, $y1), $y2) }]
+    }
+    dict set centers $site [list $x $y]
+  }
+  return $centers
+}
+
+set channels [dict create]
+foreach slice $slices {
+  dict set channels $slice [list $column_west [expr { [dict get $channel_bottom $slice] + 5.0 }] \
+    $column_east [expr { [dict get $channel_top $slice] - 5.0 }]]
+}
+
+proc nearest_row { row_y y } {
+  set best ""
+  dict for {slice center} $row_y {
+    if { $best == "" || abs($center - $y) < abs([dict get $row_y $best] - $y) } {
+      set best $slice
+    }
+  }
+  return $best
+}
+
+set tree_nets {}
+set row_loads [dict create]
+set gate_taps [dict create]
+foreach {kind pins cell_name} [list registers $registers clock_tap gates $gate_pins clock_gates] {
+  set centers [site_centers [site_members $tap_sites $pins] $channels]
+  set members [site_members $centers $pins]
+  set centers [site_centers $members $channels]
+  dict for {site loads} $members {
+    if { $kind == "gates" && [llength $loads] > 8 } {
+      utl::error FLW 82 "Gate tap $site has [llength $loads] gates, over the fanout limit."
+    }
+    set location [dict get $centers $site]
+    lassign [add_buffer ${cell_name}_$site $tap_cell $loads $location] inst net
+    lappend tree_nets [$net getName]
+    set row [nearest_row $row_y [lindex $location 1]]
+    if { $kind == "gates" } {
+      dict lappend gate_taps $row [list $location [$inst findITerm A]]
+    } else {
+      dict lappend row_loads $row [list $location [$inst findITerm A]]
+    }
+    puts [format "Tap %-6s %-12s %4d pins at %7.1f %7.1f" $kind $site [llength $loads] {*}$location]
+  }
+}
+
+# ------------------------------------------------------------------
+# SRAM clock drivers
+# ------------------------------------------------------------------
+# Each pair of macros gets a driver at its clock pins on the row
+# buffer, which is balanced below to a fixed lead over the registers.
+dict for {group clock_pins} $memory_groups {
+  set location [centroid [lmap iterm $clock_pins { pin_location $iterm }]]
+  lassign [add_buffer clock_sram_$group $tap_cell $clock_pins $location] inst net
+  dict lappend row_loads [nearest_row $row_y [lindex $location 1]] [list $location [$inst findITerm A]]
+  puts [format "SRAM clock %-12s %4d macros at %7.1f %7.1f" $group [llength $clock_pins] {*}$location]
+}
+
+# ------------------------------------------------------------------
+# Trunk
+# ------------------------------------------------------------------
+# A spine rises from the clock pin along the column's east edge. A hub
+# at mid height feeds two branch buffers, each between two slice rows,
+# so that every row buffer is the fourth stage from the pin and about
+# the same length from it. The gate taps of a row, and its loads in the
+# east region, have row buffers of their own at their centroids, since
+# nets that ran to them from the spine had edges of 0.26 to 0.5 ns at
+# their far ends.
+set rows {}
+foreach slice $slices {
+  set west_loads {}
+  set east_loads {}
+  foreach load [dict get $row_loads $slice] {
+    if { [lindex $load 0 0] > $column_east } {
+      lappend east_loads $load
+    } else {
+      lappend west_loads [lindex $load 1]
+    }
+  }
+  if { [llength $east_loads] > 0 } {
+    set location [centroid [lmap load $east_loads { lindex $load 0 }]]
+    lassign [add_buffer clock_east_row_$slice $trunk_cell [lmap load $east_loads { lindex $load 1 }] $location] inst net
+    lappend west_loads [$inst findITerm A]
+  }
+  set location [list $spine_x [dict get $row_y $slice]]
+  lassign [add_buffer clock_row_$slice $trunk_cell $west_loads $location] inst net
+  set loads [list [$inst findITerm A]]
+  set taps [dict get $gate_taps $slice]
+  set location [centroid [lmap tap $taps { lindex $tap 0 }]]
+  lassign [add_buffer clock_gate_row_$slice $trunk_cell [lmap tap $taps { lindex $tap 1 }] $location] inst net
+  lappend loads [$inst findITerm A]
+  lappend rows [list [dict get $row_y $slice] $loads]
+}
+set rows [lsort -real -index 0 $rows]
+
+set branch_y [dict create \
+  south [expr { ([lindex $rows 0 0] + [lindex $rows 1 0]) / 2.0 }] \
+  north [expr { ([lindex $rows 2 0] + [lindex $rows 3 0]) / 2.0 }]]
+set branch_loads [dict create \
+  south [concat [lindex $rows 0 1] [lindex $rows 1 1]] \
+  north [concat [lindex $rows 2 1] [lindex $rows 3 1]]]
+
+set hub_loads {}
+foreach side {south north} {
+  set loads [dict get $branch_loads $side]
+  if { [llength $loads] > 8 } {
+    utl::error FLW 81 "Branch $side of the clock spine has [llength $loads] loads, over the fanout limit."
+  }
+  lassign [add_buffer clock_branch_$side $trunk_cell $loads [list $spine_x [dict get $branch_y $side]]] inst net
+  lappend hub_loads [$inst findITerm A]
+}
+set hub_y [expr { ([dict get $branch_y south] + [dict get $branch_y north]) / 2.0 }]
+lassign [add_buffer clock_hub $trunk_cell $hub_loads [list $spine_x $hub_y]] inst net
+lassign [add_buffer clock_root $trunk_cell [list [$inst findITerm A]] [list $spine_x [expr { $port_y + 10.0 }]]] clock_root net
+
+# ------------------------------------------------------------------
+# Tap trees
+# ------------------------------------------------------------------
+detailed_placement
+clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $tree_nets
+
+# ------------------------------------------------------------------
+# Balance between branches
+# ------------------------------------------------------------------
+# The tree builder balances each listed net on its own. Every register
+# tap and every clock gate whose registers are early gets a chain of
+# buffers in front, up to the latest of them. The SRAM drivers aim at a
+# fixed lead ahead of that, because the macros' read paths bind and
+# their inputs need most of a nanosecond of hold.
+set sram_lead 0.5
+
+# Register and macro clock pins below a root, and the buffers, inverters
+# and gates on the way
+proc clock_network { root } {
+  set sinks {}
+  set cells {}
+  set pending [list $root]
+  while { [llength $pending] > 0 } {
+    set driver [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set output [$driver findITerm GCLK]
+    if { $output == "NULL" } {
+      set output [$driver findITerm X]
+    }
+    if { $output == "NULL" } {
+      set output [$driver findITerm Y]
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      set load [$iterm getInst]
+      if { $load == $driver || ![$iterm isInputSignal] } {
+        continue
+      }
+      set master [$load getMaster]
+      if { [$master isBlock] } {
+        lappend sinks $iterm
+        continue
+      }
+      set cell [lindex [get_lib_cells [$master getName]] 0]
+      if { [$load findITerm GCLK] != "NULL" || [get_property $cell is_buffer]
+           || [get_property $cell is_inverter] } {
+        lappend pending $load
+        lappend cells $load
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $sinks $cells]
+}
+
+# Branches are aligned on the middle of their own spread, which keeps
+# the widest branch inside the others' window.
+proc middle_arrival { iterms } {
+  set times [lmap iterm $iterms { get_property [get_pins [$iterm getName]] arrival_max_rise }]
+  return [expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 }]
+}
+
+set roots {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [string match clock_tap_* $name] } {
+    lappend roots [list $inst [$inst findITerm A] [lindex [clock_network $inst] 0] 0.0]
+  } elseif { [$inst findITerm GCLK] != "NULL" } {
+    lappend roots [list $inst [$inst findITerm CLK] [lindex [clock_network $inst] 0] 0.0]
+  } elseif { [string match clock_sram_* $name] } {
+    lappend roots [list $inst [$inst findITerm A] [lindex [clock_network $inst] 0] $sram_lead]
+  }
+}
+
+proc branch_arrivals { roots } {
+  estimate_parasitics -placement
+  return [lmap root $roots { middle_arrival [lindex $root 2] }]
+}
+
+proc report_balance { label roots arrivals target } {
+  set spread {}
+  foreach root $roots arrival $arrivals {
+    if { [lindex $root 3] == 0.0 } {
+      lappend spread $arrival
+    }
+  }
+  puts [format "Balance %s: branches at %.3f to %.3f ns against %.3f" \
+    $label [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $target]
+}
+
+# The target lies one stage after the latest branch, so that every
+# branch gets a chain that can be trimmed. Three rounds add whole
+# stages, rounded down so that hardly any branch passes the target.
+set arrivals [branch_arrivals $roots]
+set target 0.0
+foreach root $roots arrival $arrivals {
+  if { [lindex $root 3] == 0.0 } {
+    set target [expr { max($target, $arrival + $delay_time) }]
+  }
+}
+
+set chains [dict create]
+for { set round 1 } { $round <= 3 } { incr round } {
+  report_balance "round $round" $roots $arrivals $target
+  foreach root $roots arrival $arrivals {
+    lassign $root inst input sinks lead
+    set stages [expr { max(0, int(($target - $lead - $arrival) / $delay_time + 0.1)) }]
+    puts [format "Balance round %d %-44s %4d sinks at %6.3f ns, %d stage(s) added" \
+      $round [$inst getName] [llength $sinks] $arrival $stages]
+    lassign [$inst getLocation] x y
+    for { set stage 1 } { $stage <= $stages } { incr stage } {
+      set location [list [microns $x] [microns [expr { $y - 2 * $stage * $dbu }]]]
+      lassign [add_buffer clock_delay $delay_cell [list $input] $location] delay net
+      dict lappend chains [$inst getName] $delay
+      set input [$delay findITerm A]
+    }
+  }
+  set arrivals [branch_arrivals $roots]
+}
+
+# What is left is under one stage. A chain buffer of the larger size
+# loads its driver more and is slower by a few tens of picoseconds. The
+# step of each chain is measured with all of its buffers at that size,
+# and each chain then keeps it on as many buffers as its remainder needs.
+set slow_master [[ord::get_db] findMaster $trim_cell]
+set fast_master [[ord::get_db] findMaster $delay_cell]
+dict for {name delays} $chains {
+  foreach delay $delays {
+    $delay swapMaster $slow_master
+  }
+}
+foreach root $roots arrival $arrivals slow_arrival [branch_arrivals $roots] {
+  lassign $root inst input sinks lead
+  if { ![dict exists $chains [$inst getName]] } {
+    continue
+  }
+  set delays [dict get $chains [$inst getName]]
+  set step [expr { max(0.005, ($slow_arrival - $arrival) / [llength $delays]) }]
+  set count [expr { min([llength $delays], max(0, round(($target - $lead - $arrival) / $step))) }]
+  foreach delay [lrange $delays $count end] {
+    $delay swapMaster $fast_master
+  }
+}
+report_balance final $roots [branch_arrivals $roots] $target
+
+# ------------------------------------------------------------------
+# APB clock
+# ------------------------------------------------------------------
+# The APB registers sit under their pins in the north-east, so one tap
+# at their centroid feeds their small tree.
+set apb_net [[$block findBTerm clk_apb] getNet]
+set apb_sinks [$apb_net getITerms]
+set apb_location [centroid [lmap iterm $apb_sinks { pin_location $iterm }]]
+lassign [add_buffer clock_apb $tap_cell $apb_sinks $apb_location] inst apb_tap_net
+
+# Timing repair after the stage resized and rebuffered the trees built
+# here, which the stage's own call does not build, until the registers
+# lay 0.65 ns apart. Every cell of the core tree and the APB tap is
+# kept as built.
+set tree_cells [list [get_cells [$inst getName]]]
+foreach inst [lindex [clock_network $clock_root] 1] {
+  if { [$inst findITerm GCLK] == "NULL" } {
+    lappend tree_cells [get_cells [$inst getName]]
+  }
+}
+set_dont_touch $tree_cells
+puts "Core clock cells kept: [llength $tree_cells]"
+detailed_placement
+
+# The core trees stand by now, so the stage's own call builds only the
+# APB tree.
+lappend ::env(CTS_ARGS) -clk_nets [list [$apb_tap_net getName]]
