@@ -346,3 +346,111 @@ scan flops. Extra clusters stand beside the planner's step state and its copy
 of ``MAX_EL_STEP``, and beside the register file's interrupt logic, for the
 two A1 changes. Gate inputs are tied through tie cells. The spare flops are on
 their domain's clock and in the scan chains.
+
+14. Clock structure
+===================
+
+``clk_core`` enters on the south edge at the east edge of the bank column and
+is carried by a trunk of ``sg13g2_buf_16`` cells that the layout places
+itself. A root buffer at the pin drives a hub at mid height, and the hub
+drives a branch buffer between each pair of slice rows. Each branch drives a
+row buffer and a gate row buffer for each of its two rows. The row buffer
+stands on the spine at the channel mouth, serves the channel and feeds an
+east row buffer at the centroid of the row's east loads. The gate row buffer
+stands at the centroid of the row's gate taps. Every row and gate row buffer
+is therefore four stages from the pin and about the same wire length from it.
+The trunk levels are given in the table below.
+
+.. table:: Core clock trunk
+
+   ================  =====  ===================  ======================================
+   Level             Count  Cell                 Position
+   ================  =====  ===================  ======================================
+   Root              1      ``sg13g2_buf_16``    At the ``clk_core`` pin
+   Hub               1      ``sg13g2_buf_16``    Spine, mid height between rows 1 and 2
+   Branch            2      ``sg13g2_buf_16``    Spine, between slices 0 and 1, 2 and 3
+   Row               4      ``sg13g2_buf_16``    Spine, at each channel mouth
+   East row          4      ``sg13g2_buf_16``    Centroid of the row's east taps
+   Gate row          4      ``sg13g2_buf_16``    Centroid of the row's gate taps
+   Tap               24     ``sg13g2_buf_8``     Three sites a row, registers and gates
+   Gate buffer       46     ``sg13g2_buf_4``     Beside each clock gate's output
+   SRAM driver       5      ``sg13g2_buf_8``     At the clock pins of each macro pair
+   ================  =====  ===================  ======================================
+
+Each slice row has three tap sites, one in its channel and two in the east
+region. A site holds one tap for the registers outside the clock gates and
+one for the clock gates, and every site moves to the centroid of the pins
+nearest to it, channel sites staying inside their channel. The 46 clock gates
+(``sched_clock_gate``) clock 4,424 of the 5,403 flops. Each gate is placed at
+the centroid of its registers, because the enable has most of a cycle to
+spare and the placer had left some gates 600 um from their registers. Each
+gate drives one ``sg13g2_buf_4`` beside it. The tree below every gate, and
+then below every tap, is built with at most eight loads a net. The tree
+builder is held to 30 ps of skew within each net, so that it spends no skew
+on purpose inside a branch.
+
+The tree builder balances each net on its own, so the branches are balanced
+afterwards by chains of ``sg13g2_buf_2`` in front of each register tap and
+each clock gate. Three rounds add whole stages of about 0.1 ns, and the
+remainder is trimmed by giving chain buffers the ``sg13g2_buf_4`` size,
+which is about 25 ps slower. Every cell of the core tree is then held as
+built, because timing repair otherwise resized and rebuffered it until the
+registers lay 0.65 ns apart.
+
+The ten SRAM clock pins are driven ahead of the registers on purpose. The
+read stage leaves 7.142 - 0.215 - 5.48 - 0.35 = 1.10 ns for wire and skew
+(section 4), and a macro samples its inputs with a setup time of about -0.7 ns
+and a hold time of 0.85 ns at the slow corner (0.38 ns at the fast corner).
+A lead of 0.5 ns at the slow corner adds 0.5 ns to the read stage and moves
+the hold window of the macro inputs ahead by the same amount (about 0.2 ns at
+the fast corner, where the tree is faster), and the address and write paths
+give up the same 0.5 ns and still met with 0.87 ns to spare after repair in
+run 9 on run 5's placement. Each macro pair's driver hangs on
+its row buffer, or on the east row buffer for the age and queue macros, and
+is balanced to that lead.
+
+``clk_apb`` has a tap of its own at the centroid of its 84 registers in the
+north-east corner, below the ``clk_apb`` pin. Eleven leaf buffers under it
+make a two-level tree of about 0.45 ns, which needs no balance against
+``clk_core``, since the two clocks are asynchronous.
+
+14.1 Insertion delay and skew
+-----------------------------
+
+The insertion delay follows from the stages on the longest branch, at the
+slow corner without derates. The budget is given in the table below.
+
+.. table:: Insertion budget of the core clock
+
+   ==========================================================  ==========
+   Part                                                        Delay (ns)
+   ==========================================================  ==========
+   Pin to the row buffers, four ``sg13g2_buf_16`` stages       0.85
+   Gate row buffer to the clock gate, through its gate tap     0.40
+   Clock gate and its tree, widest branch (348 registers)      0.80
+   One balancing stage, so that every branch can be trimmed    0.10
+   Insertion delay                                             2.15
+   ==========================================================  ==========
+
+The skew is the balance error plus the spread inside one branch. Trimming in
+steps of 25 ps after whole stages of 0.1 ns leaves each branch within about
+35 ps of the others. The widest gated branch, 157 registers over 770 um,
+spreads by up to 70 ps, so the skew among the core registers is held to
+0.1 ns. The targets and the figures of run 9 on run 5's placement are given in
+the table below, from the clock report (``make clock-report``) at the slow
+corner without derates, after the clock tree step.
+
+.. table:: Clock targets
+
+   ==================================  ==========  ==========================
+   Item                                Target      Run 9, run 5 placement
+   ==================================  ==========  ==========================
+   ``clk_core`` insertion, flops       2.2 ns      2.054 to 2.143 ns
+   ``clk_core`` skew, flops            0.1 ns      0.089 ns
+   SRAM lead over the flop mean        0.5 ns      0.453 to 0.475 ns
+   ``clk_apb`` insertion               0.5 ns      0.425 to 0.428 ns
+   ``clk_apb`` skew                    0.05 ns     0.003 ns
+   ==================================  ==========  ==========================
+
+The balance uses placement estimates. The same report with global-route
+parasitics reads 1.873 to 2.050 ns and a skew of 0.177 ns for the core flops.

@@ -22,9 +22,15 @@ area without macros. A dot means that the stage was not reached.
    3    Loop stages, 36 candidates       synthesis             -0.86     -7.2        .         .         .      537,431
    4    Placement, 36 candidates         placement repair      +0.84     0.0         +0.045    0         .      683,276
    5    First whole sign-off             GDS, sign-off         +0.311    0.0         +0.035    0         1      715,608
+   6    Register pairing diagnosis       sign-off rtl check    .         .           .         .         .      .
+   7    Routing marker, 64 nets again    detailed route        .         .           .         .         0      .
+   8    Rebuild with both fixes          GDS, part sign-off    +0.085    0.0         +0.056    0         0      .
+   9    Designed core clock              GDS, part sign-off    +0.156    0.0         +0.074    0         0      728,176
    ===  ===============================  ====================  ========  ==========  ========  ========  =====  ==========
 
-Run 5's figures are the sign-off's own, from extracted parasitics with
+Runs 8 and 9 give the sign-off's slack check alone, and their DRC count is
+the router's. Run 9's area is the placed standard-cell area at detailed
+routing. Run 5's figures are the sign-off's own, from extracted parasitics with
 propagated clocks, and its DRC count is the router checker's one Metal1
 marker (the KLayout DRC deck found none). Run 4's WNS before the placement repair was -3.26 ns (TNS -263.7 ns). Its
 overflow is that of a trial global route on Metal1 to Metal5 with the flow's
