@@ -137,6 +137,8 @@ a1-scan: $(A1_OUT_$(A1_SCAN_VARIANT))/$(DESIGN).def
 # takes as the A1 reference
 a1-synth: $(A1_DIR)/a1/synth/$(DESIGN).v
 
+$(A1_DIR)/a1/synth/$(DESIGN).v: SYNTH_DIR = $(A1_DIR)/a1/synth
+$(A1_DIR)/a1/synth/$(DESIGN).v: RTL_FILES = $(call A1_RTL,$(A1_DIR)/a1/design.json)
 $(A1_DIR)/a1/synth/$(DESIGN).v: $(A1_DIR)/a1/design.json
-	$(MAKE) --no-print-directory synth BUILD=$(A1_DIR)/a1 RTL_FILES="$(call A1_RTL,$<)"
-
+	mkdir -p $(SYNTH_DIR)
+	$(synthesize)
