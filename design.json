@@ -34,7 +34,7 @@
     "plusargs": ["+test=workload", "+test=mixed +seed=1", "+test=mixed +seed=2", "+test=window",
                  "+test=edges", "+test=sync", "+test=queue", "+test=regs", "+test=reset_core",
                  "+test=reset_apb", "+test=reset_both +seed=3",
-                 "+test=reset_sweep"]
+                 "+test=reset_sweep +then=test_mode"]
   },
   "spec": "doc/interface.rst",
   "model": "model/sched_model.sv",

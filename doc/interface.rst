@@ -56,7 +56,7 @@ stable by the block while ``path_valid`` is high and ``path_ready`` is low.
 
 In functional mode ``scan_en`` and ``scan_mode`` are 0 and ``scan_out`` is
 undefined. Chains 0 to 10 hold ``clk_core`` flops and chain 11 holds ``clk_apb``
-flops.
+flops. Test mode is given in section 12.
 
 2. Track record
 ===============
@@ -296,6 +296,14 @@ the planner then waits. Once a point leaves, the next decision starts within
 10 cycles. With ``path_ready`` held high the block gives one point every eight
 cycles.
 
+A point planned while the queue is empty goes straight to the output register.
+It is on ``path_data``, with ``path_valid`` high, exactly ten cycles after the
+cycle in which its decision starts: eight for the decision, one to push the
+point and one in the output register. If ``CTRL.ENABLE`` is set during the
+clear after a core reset, the first decision starts in the first cycle in which
+``trk_ready`` is high, so ``path_valid`` first rises exactly ten cycles after
+``trk_ready`` first rises.
+
 A cycle in which ``CTRL.ENABLE`` is 1, ``path_ready`` is 1 and ``path_valid``
 is 0 is an underrun cycle, counted by ``UNDERRUNS``. The A1 revision adds the
 sticky flag ``INT_STATUS.UNDERRUN``, set by every underrun cycle.
@@ -416,9 +424,47 @@ outcome.
    Window read, clear and aging of one age word     As in section 5.5.
    ``path_sync`` during a drain or a clear          Ignored apart from the count (section 6).
    Queue full and a point leaving in one cycle      The next decision starts within 10 cycles.
-   Queue empty and a point planned                  The point reaches ``path_valid`` within 4 cycles of its
-                                                    decision's end.
+   Queue empty and a point planned                  The point bypasses the memory and reaches
+                                                    ``path_valid`` exactly ten cycles after its decision
+                                                    starts (section 7).
    APB write and an event on one ``INT_STATUS``     The event wins and the bit stays set.
    bit
    APB transfer and a core reset                    Section 10.
    ===============================================  =====================================================
+
+12. Test mode
+=============
+
+With ``scan_mode`` at 1 and ``scan_en`` at 0 the block is in test mode, in
+which a scan test captures. Test mode is entered with the planner stopped and
+the queue empty. The behaviour at the ports is then as in functional mode,
+apart from what the table below gives.
+
+.. table:: Test mode
+
+   ===================  ==================================================================
+   Unit                 Behaviour with ``scan_mode`` at 1
+   ===================  ==================================================================
+   Resets               ``rst_core_n`` and ``rst_apb_n`` reach their flops without the
+                        synchronizers of section 10. A reset takes effect and ends at
+                        once, needs no clock edge, and may be taken with its clock
+                        stopped.
+   Clock gates          Every internal clock gate passes every edge, so the planner's
+                        pipeline registers load in every cycle. ``POSITION`` and the
+                        points of a planner run in test mode are undefined.
+   Memories             The grid, age and queue memories are neither read nor written.
+                        Records are accepted and counted, and a frame end completes the
+                        frame, but no cell changes, and the clears after a reset or a
+                        swap write nothing.
+   Registers and APB    As in functional mode while ``clk_core`` runs. ``apb_irq``
+                        follows the interrupt state again within 4 ``clk_apb`` cycles
+                        after an APB reset.
+   ===================  ==================================================================
+
+A core reset in test mode leaves the block as a core reset in functional mode
+does, except that both copies and the age grid keep their contents and copy A
+is the plan copy. A transfer whose setup phase follows that reset is answered
+only after the core has served it, with data read after the reset, however few
+``clk_core`` edges have passed. When ``scan_mode`` returns to 0 the block goes
+on in functional mode from the state that test mode left, so a frame loaded
+before test mode can be swapped in and planned after it.

@@ -22,7 +22,9 @@ fields whether a visited cell is raised).
 
 The runs are given in the table below. Each run is named by its plusargs and
 starts with hand-worked model cases (a window at the grid corner, a tie, a
-fallback, stopping at an edge, a reversal, aging, clipping).
+fallback, stopping at an edge, a reversal, aging, clipping). The sign-off
+takes at most twelve runs, so ``+then=NAME`` runs a second test in the same
+simulation after the first.
 
 .. table:: Bench runs
 
@@ -38,13 +40,15 @@ fallback, stopping at an edge, a reversal, aging, clipping).
                            cycles a decision (DR-1)
    ``test=edges``          Each grid edge at full speed for every ``ACC_AZ`` and three slew
                            settings; slew and acceleration on every point; no ``NO_CANDIDATE``
-                           without a register change; no halving after a reversal in A0
+                           without a register change; no halving after a reversal in A0;
+                           window row 3 taken at the bottom edge with rows 44 to 47 raised
                            (DR-4, R-1, R-2)
    ``test=sync``           ``path_sync`` at 48 offsets into bursts of 16 x 16 boxes, before a
                            frame end, during a drain and a clear, twice in a row; swap and
                            ``trk_ready`` bounds (DR-2)
    ``test=queue``          Exactly 258 points held, drain, empty, underrun count and its
-                           saturation, ``SUBFRAMES`` wrap
+                           saturation, ``SUBFRAMES`` wrap; the first point after a core reset
+                           exactly ten cycles after ``trk_ready`` rises
    ``test=regs``           Reset values, masks, read-only and unmapped registers, errors,
                            write-1-to-clear with the event winning, ``apb_irq``, a status bit
                            set as its enable clears (DR-6)
@@ -53,13 +57,17 @@ fallback, stopping at an edge, a reversal, aging, clipping).
    ``test=reset_apb``      APB reset alone, idle and at 12 offsets of a read and a write, the
                            core checked throughout, an access at once after it
    ``test=reset_both``     Both resets at 100 ns and 60 ns from a busy state, three times
-   ``test=reset_sweep``    Both resets at 40 steps of 5 ns around a write
+   ``test=reset_sweep``,   Both resets at 40 steps of 5 ns around a write. Then test mode:
+   ``then=test_mode``      registers, ``apb_irq`` after an APB reset, a core reset with
+                           ``clk_core`` stopped just after the core took a read and the next
+                           read answered only once served, records that change no cell, and
+                           a frame loaded before test mode planned after it
    ======================  ====================================================================
 
 All twelve runs pass under Verilator in the sign-off's bench check (16 of 16
-items, ``signoff run signoff/sched.toml --only lock,design,bench``), and the
-workload gives 8.000 cycles a point. Together the runs take about 8 s after a
-build of about 75 s.
+items, ``signoff run signoff/sched.toml --only design,bench``), and the
+workload gives 8.000 cycles a point. Together the runs simulate for about 9 s,
+and the whole check takes about 81 s with its build.
 
 2. Coverage and mutants
 =======================
@@ -75,25 +83,34 @@ document).
    ==========================  ==========  =========
    Lines                       99.5%       90%
    Branches                    99.0%       90%
-   Mutants, all modules        26 of 30    26 of 30
-   Mutants, control logic      18 of 20    14 of 20
+   Mutants, all modules        28 of 30    26 of 30
+   Mutants, control logic      20 of 20    14 of 20
    ==========================  ==========  =========
 
 The lines not reached are the upper halves of ``POINTS`` and ``RECORDS``,
-which need 65,536 events, and one arm of the planner's row range test. Six
-mutants survive, and are open weaknesses of the bench:
+which need 65,536 events, and one arm of the planner's row range test.
 
-- Three show only with ``scan_mode`` at 1: a clock gate's test input stuck at
-  0, the APB reset bypass inverted, and an SRAM enable that ignores
-  ``scan_mode``. The specification gives no functional behaviour in test
-  mode, so the bench runs with ``scan_mode`` at 0. The scan shift check of
-  section 4 covers shifting, not these three.
-- One changes the row group of window row 3 in slice 0, which the window's
-  placement at the bottom edge of the grid seems never to use.
-- One removes the reset of the register file's ``answered`` flop, which the
-  running clock clears during a reset of the minimum length.
-- One removes the queue's bypass into an empty output register, which only
-  delays a point by a few cycles within the specification's bounds.
+The test-mode run catches the three mutants that show only with
+``scan_mode`` at 1 (the APB reset bypass inverted, the ``answered`` flop of
+the register file without its reset, and an SRAM enable that ignores
+``scan_mode``). The queue run catches the removed bypass into an empty output
+register through the exact delay of the first point. Two mutants survive,
+and no test at the ports can see either:
+
+- The test input of the planner's tables clock gate stuck at 0. In test mode
+  that gate then passes only the edges it passes in functional mode, so the
+  planner's pipeline registers hold values that section 12 of the interface
+  specification leaves undefined. Every decision after test mode reloads them
+  in its second cycle. Only the scan chains show the difference, and the RTL
+  ties ``scan_out`` low because the layout stitches them.
+- Bit 2 of the row group of window row 3 in slice 0 stuck at 0. Window row 3
+  is legal only with the window held at the bottom edge (``el0 = 60``), where
+  it is row 63. The next window then starts at row 60 again, and slice 0
+  serves that row, three rows above the position, which the one-row
+  elevation acceleration limit never allows. The wrong row group is read only
+  for candidates that can never be taken. The edges run takes window row 3 at
+  the bottom edge 991 times, with rows 44 to 47 raised so that a read of the
+  wrong row group would change a score that counted.
 
 3. Four-state check
 ===================
@@ -121,7 +138,10 @@ flop of chain 5 in a copy of the netlist, and the check fails on it.
 
 The sign-off's gate-level check ran every bench run on the synthesized and
 the routed netlists from three random starts and from all ones, and passed
-(24 of 24 items, run 5).
+(24 of 24 items, run 5). That check predates the test-mode run and the new
+cases of the queue and edges runs. These three runs have since passed on the
+synthesized netlist alone, built as that check builds it, from the same
+three random starts and from all ones. The routed netlist has not run them.
 
 6. Not run yet
 ==============

@@ -61,6 +61,7 @@ package sched_check_pkg;
     bit            origin_seen[8][4];
     int            fallbacks;
     int            reversals_unhalved;
+    int            bottom_row_three;
     sched_decision last;
 
     function new(bit a1 = 0);
@@ -68,15 +69,18 @@ package sched_check_pkg;
       limit_live         = 4000;
       fallbacks          = 0;
       reversals_unhalved = 0;
+      bottom_row_three   = 0;
       last               = null;
       foreach (origin_seen[az, el])
         origin_seen[az][el] = 0;
       reset();
     endfunction
 
-    function void reset();
+    function void reset(sched_frame plan = null);
       sched_planner first;
       first = new(revision_a1);
+      if (plan != null)
+        first.plan = plan;
       live.delete();
       live.push_back(first);
       changes[0].delete();
@@ -238,6 +242,8 @@ package sched_check_pkg;
       origin_seen[result.az0 % 8][result.el0 % 4] = 1;
       if (result.fallback)
         fallbacks++;
+      if (!result.fallback && result.el0 == GRID_EL - 4 && result.candidate / WINDOW_COLS == 3)
+        bottom_row_three++;
       if (result.after_reversal && magnitude(result.step_el) > (live[0].max_el_step >> 1))
         reversals_unhalved++;
     endfunction
@@ -274,6 +280,7 @@ package sched_check_pkg;
   class sched_frames;
     sched_frame   build;
     sched_frame   plan;
+    sched_frame   copies[2];
     frame_state_t state;
     bit           complete;
     bit           plan_copy;
@@ -286,6 +293,7 @@ package sched_check_pkg;
     longint       ready_low_cycle;
     bit           swap_done_event;
     bit           sync_missed_event;
+    bit           memories_held;
 
     function new();
       reset();
@@ -295,6 +303,18 @@ package sched_check_pkg;
       serial    = 0;
       plan      = new(serial++);
       build     = new(serial++);
+      restart();
+    endfunction
+
+    // Core reset in test mode, which leaves both copies as they are
+    function void reset_holding_copies();
+      plan  = copies[0];
+      build = copies[1];
+      restart();
+    endfunction
+
+    function void restart();
+      copies    = '{plan, build};
       state     = FRAME_INIT;
       complete  = 0;
       plan_copy = 0;
@@ -330,7 +350,8 @@ package sched_check_pkg;
       if (state == FRAME_SWAP && cycle != sync_cycle)
         fail($sformatf("record 0x%016h accepted at cycle %0d, during the swap of cycle %0d",
                        record, cycle, sync_cycle));
-      build.apply(record, lookahead);
+      if (!memories_held)
+        build.apply(record, lookahead);
 
       // A frame end taken with the swapping sync closes the old frame
       if (record[63:62] == 2'd1 && state != FRAME_SWAP)
@@ -341,6 +362,7 @@ package sched_check_pkg;
     function void ready_rose(longint cycle);
       if (state == FRAME_SWAP) begin
         build = new(serial++);
+        copies[!plan_copy] = build;
         swap_done_event = 1;
       end
       state = FRAME_IDLE;

@@ -15,7 +15,14 @@ module sched_tb;
 
   localparam real APB_PERIOD = 20.0;
 
+  // Exact delay from the end of the clear after reset to the first point
+  localparam int FIRST_POINT_CYCLES = 10;
+
+  // apb_irq after an APB reset in test mode, without the reset synchronizer
+  localparam int TEST_IRQ_EDGES = 4;
+
   real         core_period;
+  bit          core_clock_stopped;
   logic        clk_core;
   logic        clk_apb;
   logic        rst_core_n;
@@ -72,7 +79,11 @@ module sched_tb;
     core_period = 7.142;
     void'($value$plusargs("period_ns=%f", core_period));
     clk_core = 1'b0;
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_period / 2.0);
+      if (clk_core || !core_clock_stopped)
+        clk_core = ~clk_core;
+    end
   end
 
   // The odd start offset lets the APB edges drift across the core edges
@@ -94,8 +105,8 @@ module sched_tb;
   sched_registers regs;
 
   string          test_name;
+  string          next_test;
   int             seed;
-  bit             revision_a1;
   bit             trace;
   longint         cycle;
   bit             checking;
@@ -110,6 +121,7 @@ module sched_tb;
   bit             gap_check;
   longint         last_point_cycle;
   longint         first_point_cycle;
+  longint         init_end_cycle;
   longint         run_points;
 
   // Port-level limits of the last segment
@@ -159,9 +171,12 @@ module sched_tb;
   // Core-side monitor
   // ==================================================================
 
-  function automatic void reset_models();
-    stream.reset();
-    frames.reset();
+  function automatic void reset_models(bit hold_copies = 0);
+    if (hold_copies)
+      frames.reset_holding_copies();
+    else
+      frames.reset();
+    stream.reset(frames.plan);
     regs.reset();
     deadline_event.delete();
     deadline_cycle.delete();
@@ -289,6 +304,8 @@ module sched_tb;
                          cycle - 1 - frames.sync_cycle));
         if (frames.state == FRAME_SWAP)
           regs.set_event(INT_SWAP_DONE);
+        if (frames.state == FRAME_INIT)
+          init_end_cycle = cycle;
         if (trace)
           $display("trace: trk_ready high at cycle %0d ends the clear", cycle);
         frames.ready_rose(cycle);
@@ -640,6 +657,10 @@ module sched_tb;
 
   task automatic planner_start(int az, int el);
     wait_swap_idle();
+    planner_enable(az, el);
+  endtask
+
+  task automatic planner_enable(int az, int el);
     reg_write(REG_START, {18'h0, el[5:0], 1'b0, az[6:0]});
     stream.restart(az, el);
     previous_az      = az;
@@ -1059,9 +1080,13 @@ module sched_tb;
     if (stream.reversals_unhalved == 0)
       fail("edges: no point tested the absence of the elevation halving");
 
-    // Bottom row with an east gradient, where row 63 and its second word decide
+    // Bottom row with an east gradient, where row 63 and its second word decide.
+    // Window row 3 wins there, and rows 44 to 47 are raised so that a window
+    // read from the wrong row group would change the scores.
     for (int az = 0; az < GRID_AZ; az++)
       send(sched_records::box(az, GRID_EL - 1, 0, 0, 0, 0, 2 * az + 1));
+    for (int stripe = 0; stripe < 8; stripe++)
+      send(sched_records::box(16 * stripe, 44, 15, 3, 0, 0, 255));
     send(sched_records::frame_end());
     wait_records_done();
     pulse_sync();
@@ -1074,6 +1099,9 @@ module sched_tb;
       run_points_until(stream.observed + 40);
       planner_stop();
     end
+    $display("edges: window row 3 taken %0d times with the window at the bottom edge", stream.bottom_row_three);
+    if (stream.bottom_row_three == 0)
+      fail("edges: window row 3 never taken at the bottom edge");
 
     // Stripes of 16 columns, high and low, so that a word read from the wrong
     // stripe changes the dwell of the point
@@ -1257,6 +1285,157 @@ module sched_tb;
     check_quiet("queue saturation");
     if (!underrun_exact)
       fail("queue: the underrun count could not be followed");
+
+    // First point after a core reset, with the planner enabled during the clear
+    ready_mode = READY_HIGH;
+    core_cycles(3);
+    #2.3;
+    rst_core_n = 1'b0;
+    #100;
+    rst_core_n = 1'b1;
+    apb_cycles(6);
+    planner_enable(90, 40);
+    if (frames.state != FRAME_INIT)
+      fail("queue: CTRL.ENABLE was set after the clear ended");
+    gap_check = 1;
+    run_points_until(stream.observed + 40);
+    $display("queue: first point %0d cycles after trk_ready rose", first_point_cycle - init_end_cycle);
+    if (first_point_cycle - init_end_cycle != FIRST_POINT_CYCLES)
+      fail($sformatf("queue: first point %0d cycles after trk_ready rose, expected exactly %0d",
+                     first_point_cycle - init_end_cycle, FIRST_POINT_CYCLES));
+    planner_stop();
+    check_quiet("queue first point");
+  endtask
+
+  // ==================================================================
+  // Test: test mode
+  // ==================================================================
+
+  task automatic core_clock_stop();
+    @(posedge clk_core);
+    core_clock_stopped = 1;
+    @(negedge clk_core);
+  endtask
+
+  task automatic core_step();
+    core_clock_stopped = 0;
+    @(posedge clk_core);
+    core_clock_stopped = 1;
+  endtask
+
+  task automatic test_test_mode();
+    logic [31:0] data;
+    bit          slverr;
+    bit          aborted;
+    bit          second_done;
+    int          edges;
+
+    // Frame in copy B, which test mode must keep
+    @(negedge clk_core);
+    power_up();
+    wait_init();
+    load_frame(48);
+    if (frames.plan_copy != 1)
+      fail("test_mode: copy B is not the plan copy");
+
+    // Registers and the interrupt
+    @(negedge clk_core);
+    scan_mode = 1'b1;
+    reg_write(REG_START, 32'h0000_1234);
+    reg_check(REG_START, 32'h0000_1234, '1, "START in test mode ");
+    reg_write(REG_INT_ENABLE, 32'h2);
+    pulse_sync();
+    apb_cycles(6);
+    if (apb_irq !== 1'b1)
+      fail("test_mode: apb_irq low with SYNC_MISSED set and enabled");
+
+    // APB reset, with apb_irq back sooner than through the synchronizer
+    @(posedge clk_apb);
+    #3.1;
+    rst_apb_n = 1'b0;
+    #60;
+    rst_apb_n = 1'b1;
+    edges = 0;
+    while (apb_irq !== 1'b1 && edges < 10) begin
+      @(posedge clk_apb);
+      #1;
+      edges++;
+    end
+    $display("test_mode: apb_irq back %0d clk_apb edges after the APB reset", edges);
+    if (edges > TEST_IRQ_EDGES)
+      fail($sformatf("test_mode: apb_irq back %0d clk_apb edges after the APB reset, limit %0d", edges,
+                     TEST_IRQ_EDGES));
+    reg_check(REG_START, 32'h0000_1234, '1, "START after an APB reset in test mode ");
+
+    // Core reset with clk_core stopped just after the core took a read. The
+    // request passes two flops in clk_core, so the third edge takes the read.
+    core_clock_stop();
+    fork
+      apb_access(0, REG_START, 0, data, slverr, aborted, 100);
+      begin
+        @(apb_setup_event);
+        apb_cycles(1);
+        repeat (3)
+          core_step();
+        #2;
+        rst_core_n = 1'b0;
+        #100;
+        rst_core_n = 1'b1;
+      end
+    join
+    if (!(slverr === 1'b1 && data === 32'h0) && !(slverr === 1'b0 && data === 32'h0000_1234))
+      fail($sformatf("test_mode: read across the core reset: slverr %b data 0x%08h", slverr, data));
+    // The monitor saw no clk_core edge in the reset, so the models are reset here
+    reset_models(1);
+    release_cycle = cycle;
+
+    // The next read is answered only once the core has served it
+    apb_cycles(4);
+    second_done = 0;
+    fork
+      begin
+        apb_access(0, REG_ID, 0, data, slverr, aborted, 100);
+        second_done = 1;
+      end
+      begin
+        @(apb_setup_event);
+        apb_cycles(1);
+        core_step();
+        apb_cycles(6);
+        if (second_done)
+          fail("test_mode: a read answered with one clk_core edge after the core reset");
+        core_clock_stopped = 0;
+      end
+    join
+    if (slverr !== 1'b0 || data !== regs.id_value())
+      fail($sformatf("test_mode: first read of ID after the core reset: slverr %b data 0x%08h", slverr, data));
+    wait_init();
+    check_reset_values("test_mode core reset");
+
+    // Records are taken and counted, and change no cell
+    frames.memories_held = 1;
+    for (int stripe = 0; stripe < 8; stripe++)
+      for (int group = 0; group < 4; group++)
+        send(sched_records::box(16 * stripe, 16 * group, 15, 15, 0, 0, 255));
+    send(sched_records::frame_end());
+    wait_records_done();
+    frames.memories_held = 0;
+    reg_check(REG_RECORDS, 32'(frames.records), '1, "RECORDS in test mode ");
+
+    // Back in functional mode, copy B swaps in as it was loaded
+    @(negedge clk_core);
+    scan_mode = 1'b0;
+    pulse_sync();
+    core_cycles(2);
+    wait_swap_idle();
+    reg_write(REG_DWELL, 32'h0001_2002);
+    reg_write(REG_WEIGHTS, 32'h0000_0100);
+    ready_mode = READY_HIGH;
+    planner_start(64, 32);
+    gap_check = 1;
+    run_points_until(stream.observed + 300);
+    planner_stop();
+    check_quiet("test_mode");
   endtask
 
   // ==================================================================
@@ -1284,7 +1463,7 @@ module sched_tb;
 
     // Read and write masks
     writable = '{REG_INT_ENABLE, REG_START, REG_LIMITS, REG_WEIGHTS, REG_DWELL, REG_POWER, REG_LOOKAHEAD};
-    masks    = '{32'h7, MASK_START, MASK_LIMITS, MASK_WEIGHTS, MASK_DWELL, MASK_POWER, MASK_LOOKAHEAD};
+    masks    = '{regs.interrupt_mask(), MASK_START, MASK_LIMITS, MASK_WEIGHTS, MASK_DWELL, MASK_POWER, MASK_LOOKAHEAD};
     foreach (writable[index]) begin
       logic [31:0] value;
       reg_write(writable[index], 32'hFFFF_FFFF);
@@ -1825,16 +2004,29 @@ module sched_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
 
-    revision_a1 = $test$plusargs("revision_a1");
-    trace       = $test$plusargs("trace");
-    stream = new(revision_a1);
+    trace = $test$plusargs("trace");
+
+    // Planner model
+    stream = new($test$plusargs("revision_a1"));
     frames = new();
-    regs   = new(revision_a1);
     model_self_test(seed);
+
+    // Register model
+    regs = new($test$plusargs("revision_a1"));
 
     power_up();
     wait_init();
-    case (test_name)
+    run_test(test_name);
+    if ($value$plusargs("then=%s", next_test)) begin
+      test_name = {test_name, "+", next_test};
+      run_test(next_test);
+    end
+    traffic_on = 0;
+    finish_bench();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload":    test_workload();
       "mixed":       test_mixed();
       "window":      test_window();
@@ -1846,11 +2038,10 @@ module sched_tb;
       "reset_apb":   test_reset_apb();
       "reset_both":  test_reset_both();
       "reset_sweep": test_reset_sweep();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "test_mode":   test_test_mode();
+      default:       fail($sformatf("unknown test %s", name));
     endcase
-    traffic_on = 0;
-    finish_bench();
-  end
+  endtask
 
   task automatic finish_bench();
     core_cycles(20);
