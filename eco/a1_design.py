@@ -7,7 +7,7 @@ import json
 import sys
 
 source, folder, output = sys.argv[1:4]
-runs = sys.argv[4:]
+changes = sys.argv[4:]
 
 with open(source) as handle:
     design = json.load(handle)
@@ -21,7 +21,14 @@ def moved(path):
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["model"] = moved(design["model"])
-design["bench"]["plusargs"] += runs
+# Each change names an A0 run and the run that takes its place, since
+# the bench keeps at most 12 runs: "+test=regs::+test=regs +then=underrun"
+for change in changes:
+    old, new = change.split("::")
+    plusargs = design["bench"]["plusargs"]
+    if old not in plusargs:
+        sys.exit(f"a1_design.py: no run {old!r} in {source}")
+    plusargs[plusargs.index(old)] = new
 
 with open(output, "w") as handle:
     json.dump(design, handle, indent=2)

@@ -24,10 +24,12 @@ A1_LIMIT_clamp      := $(A1_MAX_SPARES)
 A1_LIMIT_underrun   := $(A1_MAX_SPARES)
 A1_LIMIT_a1         := 60
 
-# Bench runs added to each variant's design file
-A1_RUNS_clamp    ?=
-A1_RUNS_underrun ?=
-A1_RUNS_a1       ?=
+# Bench runs of each variant: an A0 run goes on with the A1 test
+A1_RUN_clamp     := '+test=edges::+test=edges +then=clamp'
+A1_RUN_underrun  := '+test=regs::+test=regs +then=underrun'
+A1_RUNS_clamp    := $(A1_RUN_clamp)
+A1_RUNS_underrun := $(A1_RUN_underrun)
+A1_RUNS_a1       := $(A1_RUN_clamp) $(A1_RUN_underrun)
 
 # Final views of each variant. Both changes together are the A1 block.
 A1_OUT_clamp    := $(A1_DIR)/clamp/final
