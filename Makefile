@@ -218,13 +218,16 @@ power-sources: $(FINAL_DIR)/$(DESIGN).def
 
 # Whole sign-off of A0 and A1 from the committed files, with the
 # project's own checks. The A1 respin is built on the routed A0 layout.
+# SIGNOFF_FLAGS may add --record or --release.
+SIGNOFF_FLAGS ?=
+
 signoff: gds power-sources clock-report check-floorplan xcheck xcheck-fault
 	$(MAKE) --no-print-directory scan-shift scan-shift-fault xcheck-netlist xcheck-netlist-fault
 	$(MAKE) --no-print-directory a1-rtl a1-synth a1 a1-equiv a1-equiv-fault a1-scan
 	$(MAKE) --no-print-directory xor xor-fault views views-fault
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(LATE_THREADS) --out build/signoff/$(DESIGN) || status=1; \
-	signoff run signoff/$(DESIGN)_a1.toml -j $(LATE_THREADS) --out build/signoff/$(DESIGN)_a1 || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(LATE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN)_a1.toml -j $(LATE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_a1 || status=1; \
 	exit $$status
 
 ci: equiv early check-floorplan xcheck xcheck-fault a1-rtl
