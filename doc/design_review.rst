@@ -60,8 +60,8 @@ plusargs (``test=NAME``).
      - A copy of ``MAX_EL_STEP`` is registered in the planner beside the step
        state, and extra spare clusters sit next to it and to the interrupt
        logic.
-     - Placed and routed timing at the clamp copy and the interrupt logic
-       (0.5 ns of slack), A1 sign-off
+     - Routed timing at the clamp copy (2.0 ns) and the interrupt logic
+       (2.4 ns) against the planned 0.5 ns (run 11), A1 sign-off (run 12)
    * - DR-6
      - A status bit set in the cycle its enable is cleared makes a glitch on a
        combinational OR that ``clk_apb`` can catch.
@@ -97,7 +97,9 @@ plusargs (``test=NAME``).
      - Blocks A1 function
      - A reversal is a nonzero step whose sign differs from the last nonzero
        step (interface, section 5.3).
-     - A0: ``test=edges`` asserts no halving; A1: the patched bench
+     - A0: ``test=edges`` asserts no halving; A1: ``test=edges +then=clamp``
+       in the patched bench (reversal after zero steps, both directions, top
+       and bottom rows, fallback)
    * - R-3
      - A core reset after the acknowledge has entered the synchronizer clears
        the read data, and the bridge returns zeros without an error.

@@ -33,17 +33,20 @@ The block needs the clocks and resets in the table below.
    ==============  ==================================================================
 
 The clock trees inside the block have the insertion delays given in the
-table below, at the slow corner without derates (run 5). The chip's clock
-tree is balanced to these.
+table below, from the clock report of run 10 (``make clock-report``) at the
+slow corner without derates. The chip's clock tree is balanced to the flop
+figures. The ten SRAM clock pins are driven about 0.47 ns ahead of the flops
+on purpose (specification, section 14), so they are listed apart.
 
 .. table:: Insertion delay
 
-   ============  ==========  ==========  ========
-   Clock         Minimum     Maximum     Skew
-   ============  ==========  ==========  ========
-   ``clk_core``  2.542 ns    2.658 ns    0.116 ns
-   ``clk_apb``   0.323 ns    0.329 ns    0.006 ns
-   ============  ==========  ==========  ========
+   =========================  ==========  ==========  ========
+   Sinks                      Minimum     Maximum     Skew
+   =========================  ==========  ==========  ========
+   ``clk_core``, flops        2.040 ns    2.140 ns    0.100 ns
+   ``clk_core``, SRAM pins    1.615 ns    1.636 ns    0.021 ns
+   ``clk_apb``, flops         0.408 ns    0.413 ns    0.005 ns
+   =========================  ==========  ==========  ========
 
 Each reset is released inside the block through two flops of its own clock,
 so the chip needs no synchronizer in front of the block. The two resets may
@@ -104,9 +107,27 @@ BIST ports are tied off inside the block.
 ============
 
 A1 is a metal-only change of A0. Both revisions have the same outline, pins,
-cells and layers below Metal1. Its two additions, the elevation-step halving
-after a reversal and the sticky ``UNDERRUN`` flag with its enable, are given in
-the interface specification, sections 5.3, 7 and 8.
+cells, placement, clock tree and layers below Metal1, which the layer XOR of
+``make xor`` confirms. Its two additions, the elevation-step halving after a
+reversal and the sticky ``UNDERRUN`` flag with its enable, are given in the
+interface specification, sections 5.3, 7 and 8. What differs at the ports is
+given in the table below.
+
+.. table:: A0 and A1 at the ports
+
+   ==============================  ========================  ==========================
+   Item                            A0                        A1
+   ==============================  ========================  ==========================
+   ``INT_STATUS`` bit 3            Reads 0                   ``UNDERRUN``, sticky
+   ``INT_ENABLE`` bit 3            Reads 0, ignores writes   ``UNDERRUN`` enable
+   ``apb_irq``                     Bits 0 to 2               Bits 0 to 3
+   Elevation step after reversal   ``MAX_EL_STEP``           ``MAX_EL_STEP >> 1``
+   ==============================  ========================  ==========================
+
+The change rewires 28 spare cells and touches 66 nets near the planner's step
+state and the register file (``build/a1/final/spares.txt`` and ``nets.txt``
+list them). The port timing and the clock trees are those of A0, and the
+sign-off figures of each revision are given in the README.
 
 8. Hand-off views
 =================

@@ -121,7 +121,17 @@ control output (``trk_ready``, ``path_valid``, ``apb_ready``, ``apb_slverr``,
 ``apb_irq``, ``scan_out``) is unknown from the middle of the reset on. It
 passes. ``make xcheck-fault`` plants a fault from ``tests/cases/xcheck_bad``
 (the queue's output valid flops kept through the reset) and the check fails
-on it, as it must. The check has not yet been run on a netlist.
+on it, as it must.
+
+``make xcheck-netlist`` runs the same bench on the routed netlist with the
+kit's cell and SRAM models and no timing. It passes on the A0 and A1
+netlists of runs 10 and 12. ``scan_out`` is printed there and not judged,
+because the specification leaves it undefined in functional mode and ten of
+the twelve chains end on a data flop that the RTL leaves without reset
+(chains 8 and 11 end on flops with a reset and read 0). ``make
+xcheck-netlist-fault`` ties the reset pin of the flop behind ``path_valid``
+high in a copy of the netlist, and the check fails on it (``XCHECK FAIL``).
+The fault shows only until the first transfer makes ``path_valid`` known.
 
 4. Scan shift check
 ===================
@@ -130,7 +140,8 @@ on it, as it must. The check has not yet been run on a netlist.
 chains of the routed netlist in ``shift`` mode with the simulator and the
 kit's cell models, and finds for each chain the one delay at which
 ``scan_out`` repeats ``scan_in``. Every chain matched the layout's chain list
-(491 or 492 flops, 84 on the APB chain). ``make scan-shift-fault`` skips one
+(490 or 491 flops, 86 on the APB chain, run 10), on A0 and on A1, whose
+spare flops sit in the chains from the start. ``make scan-shift-fault`` skips one
 flop of chain 5 in a copy of the netlist, and the check fails on it.
 
 5. Gate level
@@ -143,7 +154,34 @@ cases of the queue and edges runs. These three runs have since passed on the
 synthesized netlist alone, built as that check builds it, from the same
 three random starts and from all ones. The routed netlist has not run them.
 
-6. Not run yet
-==============
+6. A1 bench
+===========
 
-A four-state check of a netlist (only the RTL is checked), and an A1 bench.
+The A1 patches in ``eco/`` carry the bench changes with the RTL changes, and
+switch the reference model to A1. The bench keeps at most 12 runs, so each
+A1 test runs after an A0 run in the same simulation (``+then``): the edges
+run goes on with ``clamp``, and the regs run with ``underrun``.
+
+The clamp run drives steps +1, 0, -1 with ``MAX_EL_STEP`` at 2 and checks
+that the next step is at most 1, and covers reversals after one and after
+several zero steps, in both directions, at the top and bottom rows, during
+the fallback, and no halving without a reversal. A reversal straight from +1
+to -1 cannot occur, because consecutive elevation steps differ by at most
+one row, and the halving changes a point only with ``MAX_EL_STEP`` from 1 to
+3. The underrun run sets the flag by an underrun cycle, checks that it
+stays, clears it as the register map says, raises the interrupt only with
+its enable, sets and clears in one cycle, and takes the flag across a core
+reset and an APB reset. The workload still measures 8.000 cycles a point.
+
+On the A1 RTL the sign-off's design and bench checks pass (14 of 14 and 16 of
+16), and the patched bench fails on the A0 RTL in the new runs (for example
+``INT_STATUS after one underrun cycle ... 0x0, expected 0x8``). Each patch
+alone passes its own bench. The mutant check on A1 caught 28 of 30 mutants
+and 20 of 20 in control logic, with the two survivors of A0. A second draw
+(``--seed 2``) left five survivors (10, 20, 26, 91, 92) that have not been
+answered. Of 13 mutants of the new A1 logic made by hand, 11 were caught. The
+direction flop loaded one cycle early is equivalent, because the step only
+changes in the last cycle of a decision. A clear of ``UNDERRUN`` that wins
+over an event in the same cycle survives: its one-cycle dip of the core
+interrupt falls between ``clk_apb`` edges at 140 and 50 MHz, and a single
+event cannot be placed against the clear cycle from the ports.
