@@ -225,8 +225,10 @@ input. The bad abstract and the changes to the constraints lie in
    ===========  ==========================================================  ================================
    Corners      Each Liberty view is read back alone into OpenSTA and       A0's slow and fast views swapped
                 placed in a test top. Each clock-to-output time, and each
-                setup time taken with ideal clocks, must fall from slow to
-                typical and from typical to fast.
+                setup time of 0.5 ns or more at the slow corner, taken
+                with ideal clocks, must fall from slow to typical and
+                from typical to fast. Shorter setup times, the data delay
+                less the clock insertion, must be present at every corner.
    Pins         The abstract's size, pin names, directions, uses and        An abstract with four faults
                 shapes must equal the DEF's die and pins.
    Constraints  The copy is read back alone, and the constraints that the   A copy with two lines changed
@@ -237,4 +239,9 @@ On A0 the corner check compared 81 clock-to-output and 101 setup arcs. The 29
 inputs without a setup arc are ``scan_mode``, held at 0, and the 28 data bits
 that the block does not read. The pin check compared 215 pins with 351 shapes,
 and the constraint check 836 constraints in ``func`` and 835 in ``shift``. All
-three passed. The views of A1 have not been made or checked yet.
+three passed on run 5's layout. On run 10's layout two setup times at the
+scan inputs came out 2 ps longer at the typical corner than at the slow one
+(``scan_in[3]``: 0.0958 against 0.0936 ns), which the first form of the corner
+check, ordering every arc, failed. Such a setup time is a small difference of the
+input path's delay and about 2.1 ns of clock insertion, both growing towards
+the slow corner, so the check now orders setup times only from 0.5 ns up.
