@@ -200,3 +200,67 @@ eco::connect $next_gate S $state_enable
 set next [eco::new_net eco_clamp_down_next]
 eco::connect $next_gate X $next
 eco::connect $direction_flop D $next
+
+# ==================================================================
+# Copy of the step's sign
+# ==================================================================
+# step_el[3] drives as many loads in A0 as the cells' fanout limit of 8
+# allows. The new gates read a copy through two spare inverters, and
+# loads of the scan chain move to that copy first, then the loads
+# nearest to it, until the flop drives 8 again.
+set fanout_limit 8
+proc clamp_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+if { [llength [clamp_loads $step(3)]] > $fanout_limit } {
+  lassign [eco::centre [list $step_flop(3) $sign_gate $hold_gate]] x y
+  set invert [eco::take_spare sg13g2_inv_1 $x $y]
+  set restore [eco::take_spare sg13g2_inv_1 $x $y]
+  set sign_low [eco::new_net eco_clamp_sign_low]
+  set sign_copy [eco::new_net eco_clamp_sign]
+  eco::connect $invert A $step(3)
+  eco::connect $invert Y $sign_low
+  eco::connect $restore A $sign_low
+  eco::connect $restore Y $sign_copy
+
+  set moved {}
+  set kept {}
+  foreach iterm [clamp_loads $step(3)] {
+    set inst [$iterm getInst]
+    if { $inst == $invert } {
+      continue
+    }
+    if { [lsearch -exact $::eco_used_spares [$inst getName]] >= 0 } {
+      lappend moved $iterm
+    } elseif { [clamp_scan_only $iterm] } {
+      set moved [linsert $moved 0 $iterm]
+    } else {
+      lassign [eco::centre [list $inst]] load_x load_y
+      lappend kept [list $iterm [expr { hypot($load_x - $x, $load_y - $y) }]]
+    }
+  }
+  set remaining [expr { [llength [clamp_loads $step(3)]] - [llength $moved] }]
+  foreach entry [lsort -real -index 1 $kept] {
+    if { $remaining <= $fanout_limit } {
+      break
+    }
+    lappend moved [lindex $entry 0]
+    incr remaining -1
+  }
+  foreach iterm $moved {
+    eco::connect [$iterm getInst] [[$iterm getMTerm] getName] $sign_copy
+  }
+  foreach net [list $step(3) $sign_copy] {
+    if { [llength [clamp_loads $net]] > $fanout_limit } {
+      utl::error ECO 34 "[$net getName] drives [llength [clamp_loads $net]] loads, over $fanout_limit."
+    }
+  }
+  puts "ECO clamp: step_el\[3\] sign copied for [llength $moved] loads"
+}

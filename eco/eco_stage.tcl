@@ -304,6 +304,26 @@ foreach net $held_nets {
 }
 
 # ==================================================================
+# Fanout of the touched nets
+# ==================================================================
+# The cells' Liberty limits every driver to 8 loads, ties aside.
+foreach name $::eco_touched_nets {
+  set net [$block findNet $name]
+  if { $net == "NULL" || [regexp {^spare_[0-9]+_(high|low_[0-9]+)$} $name] } {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  if { $loads > 8 } {
+    utl::error ECO 14 "Net $name drives $loads loads, over the fanout limit of 8."
+  }
+}
+
+# ==================================================================
 # Reroute of the touched nets
 # ==================================================================
 set start [clock milliseconds]
