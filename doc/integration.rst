@@ -84,7 +84,10 @@ horizontal TopMetal2 straps of each net at a pitch of 75.6 um across it and
 joins them to the block's TopMetal1 straps with vias at every crossing. The
 static drop inside the block is held to 3% of the supply with those crossings
 as the only sources, so the chip's own drop down to TopMetal2 comes on top of
-it and must be budgeted by the chip.
+it and must be budgeted by the chip. The sign-off of run 10 reads 1.63%
+(19.5 mV) inside the block and 27.4 mW at the bench's sustained workload at
+the typical corner, 9.7 mW of it in the clock network and 7.0 mW in the
+SRAMs.
 
 5. Routing
 ==========
@@ -199,18 +202,18 @@ must set it before reading them.
 
 The clock-to-output times of the timing views, with a 0.1 ns slew at the clock
 port and 10 fF on each output, are given in the table below (A0, from
-``make views-a0`` on the layout in ``build/sched``). They include the clock
-tree inside the block.
+``make views-a0`` on the layout of run 10). They include the clock tree
+inside the block. The views of A1 differ from them by 1 ps at most.
 
 .. table:: Clock-to-output, longest of each interface (ns)
 
    ======================  ========  ===========  ========
    Outputs                 Slow      Typical      Fast
    ======================  ========  ===========  ========
-   ``trk_ready``           4.380     2.761        1.831
-   ``path_*``              3.808     2.397        1.581
-   ``apb_*``               0.966     0.627        0.427
-   ``scan_out[*]``         4.144     2.627        1.734
+   ``trk_ready``           4.208     2.645        1.761
+   ``path_*``              2.780     1.774        1.199
+   ``apb_*``               0.999     0.649        0.438
+   ``scan_out[*]``         3.786     2.421        1.616
    ======================  ========  ===========  ========
 
 Each run of ``make views-a0`` or ``make views-a1`` checks its views as given
@@ -244,4 +247,5 @@ scan inputs came out 2 ps longer at the typical corner than at the slow one
 (``scan_in[3]``: 0.0958 against 0.0936 ns), which the first form of the corner
 check, ordering every arc, failed. Such a setup time is a small difference of the
 input path's delay and about 2.1 ns of clock insertion, both growing towards
-the slow corner, so the check now orders setup times only from 0.5 ns up.
+the slow corner, so the check now orders setup times only from 0.5 ns up. The views of both
+revisions pass all three checks in run 10 and run 12.

@@ -147,12 +147,10 @@ flop of chain 5 in a copy of the netlist, and the check fails on it.
 5. Gate level
 =============
 
-The sign-off's gate-level check ran every bench run on the synthesized and
+The sign-off's gate-level check ran every bench run, the test-mode run and
+the new cases of the queue and edges runs included, on the synthesized and
 the routed netlists from three random starts and from all ones, and passed
-(24 of 24 items, run 5). That check predates the test-mode run and the new
-cases of the queue and edges runs. These three runs have since passed on the
-synthesized netlist alone, built as that check builds it, from the same
-three random starts and from all ones. The routed netlist has not run them.
+(24 of 24 items) on A0 in run 10 and on the A1 netlists in run 12.
 
 6. A1 bench
 ===========
