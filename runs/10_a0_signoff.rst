@@ -35,9 +35,11 @@ The whole sign-off of A0 passed::
    SIGNOFF PASS sched: 28 passed; not applicable: lock, frozen, rebuilt,
    levels, faults, record
 
-The lock check found no locked folder beside the clone and was not
-applicable there. It passes in the working checkout, and the release run of
-run 13 judges it. ``runs/signoff.csv`` holds the figures of this run.
+The lock check found no locked folder beside this clone and was not
+applicable there. The repeat in run 12, from a clone beside the locked
+limits, passed it with the same figures (29 passed), and
+``runs/signoff.csv`` holds that repeat's figures. A1 failed in this run, as
+run 12 gives.
 
 The project's own checks of the same ``make signoff`` passed: the floorplan
 and scan check (56.02% utilization at the floorplan, spares 4.28% of the

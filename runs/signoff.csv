@@ -1,15 +1,29 @@
 name,figure,value
 sched,bench_cycles_per_point,8
-sched,cell_area_um2,715608
+sched,cell_area_um2,728177
 sched,core_area_um2,2.16873e+06
 sched,die_area_um2,2.2333e+06
-sched,excepted_endpoints,12502
+sched,excepted_endpoints,12498
 sched,exceptions,25
-sched,hold_slack_ns,0.034731
+sched,hold_slack_ns,0.074426
 sched,max_delays_ns,7.142
 sched,period_ns,7.142
-sched,power_mw,24.899
-sched,setup_slack_ns,0.311498
-sched,synth_cells,34553
-sched,timed_endpoints,29332
-sched,wire_length_um,2.71743e+06
+sched,power_mw,27.3813
+sched,setup_slack_ns,0.156477
+sched,synth_cells,34605
+sched,timed_endpoints,29326
+sched,wire_length_um,2.68353e+06
+sched_a1,bench_cycles_per_point,8
+sched_a1,cell_area_um2,728177
+sched_a1,core_area_um2,2.16873e+06
+sched_a1,die_area_um2,2.2333e+06
+sched_a1,excepted_endpoints,12512
+sched_a1,exceptions,25
+sched_a1,hold_slack_ns,0.074426
+sched_a1,max_delays_ns,7.142
+sched_a1,period_ns,7.142
+sched_a1,power_mw,27.3847
+sched_a1,setup_slack_ns,0.156477
+sched_a1,synth_cells,34467
+sched_a1,timed_endpoints,29338
+sched_a1,wire_length_um,2.68794e+06
