@@ -401,13 +401,13 @@ The ten SRAM clock pins are driven ahead of the registers on purpose. The
 read stage leaves 7.142 - 0.215 - 5.48 - 0.35 = 1.10 ns for wire and skew
 (section 4), and a macro samples its inputs with a setup time of about -0.7 ns
 and a hold time of 0.85 ns at the slow corner (0.38 ns at the fast corner).
-A lead of 0.5 ns at the slow corner adds 0.5 ns to the read stage and moves
+An advance of 0.5 ns at the slow corner adds 0.5 ns to the read stage and moves
 the hold window of the macro inputs ahead by the same amount (about 0.2 ns at
 the fast corner, where the tree is faster), and the address and write paths
 give up the same 0.5 ns and still met with 0.87 ns to spare after repair in
 run 9 on run 5's placement. Each macro pair's driver hangs on
 its row buffer, or on the east row buffer for the age and queue macros, and
-is balanced to that lead.
+is balanced to that advance.
 
 ``clk_apb`` has a tap of its own at the centroid of its 84 registers in the
 north-east corner, below the ``clk_apb`` pin. Eleven leaf buffers under it
@@ -447,7 +447,7 @@ corner without derates, after the clock tree step.
    ==================================  ==========  ==========================
    ``clk_core`` insertion, flops       2.2 ns      2.054 to 2.143 ns
    ``clk_core`` skew, flops            0.1 ns      0.089 ns
-   SRAM lead over the flop mean        0.5 ns      0.453 to 0.475 ns
+   SRAM advance over the flop mean     0.5 ns      0.453 to 0.475 ns
    ``clk_apb`` insertion               0.5 ns      0.425 to 0.428 ns
    ``clk_apb`` skew                    0.05 ns     0.003 ns
    ==================================  ==========  ==========================

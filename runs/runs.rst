@@ -26,6 +26,10 @@ area without macros. A dot means that the stage was not reached.
    7    Routing marker, 64 nets again    detailed route        .         .           .         .         0      .
    8    Rebuild with both fixes          GDS, part sign-off    +0.085    0.0         +0.056    0         0      .
    9    Designed core clock              GDS, part sign-off    +0.156    0.0         +0.074    0         0      728,176
+   10   A0 from a clean checkout         GDS, sign-off PASS    +0.156    0.0         +0.074    0         0      728,177
+   11   A1 design-in on run 5's layout   ECO reroute           .         .           .         .         0      .
+   12   A1 on run 10's layout            GDS, sign-off PASS    +0.156    0.0         +0.074    0         0      728,177
+   13   Release runs of A0 and A1        release sign-off      +0.156    0.0         +0.074    0         0      728,177
    ===  ===============================  ====================  ========  ==========  ========  ========  =====  ==========
 
 Runs 8 and 9 give the sign-off's slack check alone, and their DRC count is
