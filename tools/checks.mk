@@ -1,5 +1,5 @@
 # ====================================================================
-# checks.mk : simulator commands of the netlist checks
+# checks.mk : simulator and layout commands of the added checks
 # ====================================================================
 
 # ====================================================================
@@ -22,3 +22,12 @@ poppy sim -DFUNCTIONAL -DXCHECK_NETLIST -nospecify --threads $(FLOW_THREADS) --b
     || { grep -i -m8 -E 'error|XCHECK' $(XCHECK_NETLIST_DIR)/sim.log; exit 1; }
 grep '^XCHECK' $(XCHECK_NETLIST_DIR)/sim.log
 endef
+
+# ====================================================================
+# Clock tree script on a bad floorplan
+# ====================================================================
+# $(call layout-script,SCRIPT,LOG) runs one Tcl script in the layout
+# tool. The tree limits that the flow gives the tool are set as well,
+# because flow/cts_pre.tcl adds them to the tree options.
+layout-script = $(LAYOUT_TOOLS) $(LAYOUT_EXE) -no_init -no_splash -threads $(FLOW_THREADS) \
+    -exit $(1) > $(2) 2>&1
