@@ -222,7 +222,7 @@ power-sources: $(FINAL_DIR)/$(DESIGN).def
 SIGNOFF_FLAGS ?=
 
 signoff: gds power-sources clock-report check-floorplan xcheck xcheck-fault
-	$(MAKE) --no-print-directory scan-shift scan-shift-fault xcheck-netlist xcheck-netlist-fault
+	$(MAKE) --no-print-directory scan-shift scan-shift-fault xcheck-netlist xcheck-netlist-fault clock-tree-fault
 	$(MAKE) --no-print-directory a1-rtl a1-synth a1 a1-equiv a1-equiv-fault a1-scan
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=build/a1/final/$(DESIGN).v \
 	    XCHECK_NETLIST_DIR=$(CHECKS_DIR)/xcheck_netlist_a1

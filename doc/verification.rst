@@ -183,3 +183,32 @@ changes in the last cycle of a decision. A clear of ``UNDERRUN`` that wins
 over an event in the same cycle survives: its one-cycle dip of the core
 interrupt falls between ``clk_apb`` edges at 140 and 50 MHz, and a single
 event cannot be placed against the clear cycle from the ports.
+
+7. Flow script cases
+====================
+
+The clock tree script (``flow/clock_tree.tcl``) finds the slices of the bank
+column from the SRAM macros on ``clk_core`` by their instance names. It stops
+with FLW 80 unless four slices have a bank A and four have a bank B. ``make
+clock-tree-fault`` takes both banks of slice 2 out of one copy of the placed
+database, and bank B of slice 2 alone out of another
+(``tests/cases/clock_tree_bad``). It runs the script on each with the
+libraries, constraints and tree settings of the clock tree stage, and passes
+only when the script exits with an error and its log holds the FLW 80
+message. On the placed database of release 1.0 the script stopped on both
+copies with exit status 1 (``found 3`` and ``found 4``, because the message
+counts the A banks alone). On the unchanged database it ran to the end and
+printed the same taps and balance as the clock tree stage of that build.
+
+The script counts names and checks no position. A copy with the banks of
+slice 1 swapped, so that bank A lies below bank B, ran to the end without a
+message and put that slice's channel tap on the edge of the bank below. By
+the script's text, which was read and not run for these, a channel narrower
+or wider than planned, the two banks of a slice apart and a slice moved out
+of the column are not caught either. The floorplan check holds the order
+and orientation of the banks and the count of macros, but not the rest.
+FLW 81 cannot fire, because each branch of the spine has exactly four loads
+once there are four slices. FLW 82 depends on where the gated registers are
+placed, not on the floorplan, and no case reaches it. With the registers of
+three planner gates moved into the cluster of the copy gates, the tap sites
+moved with them and split the gates (7 and 2, then 5 and 4).

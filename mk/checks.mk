@@ -1,5 +1,5 @@
 # ====================================================================
-# checks.mk : reset check on the netlist and base layer XOR
+# checks.mk : netlist reset check, base layer XOR, clock tree case
 # ====================================================================
 
 CHECKS_DIR ?= build/checks
@@ -63,3 +63,43 @@ xor-fault:
 	    echo 'the layer XOR passed a missing top cell'; exit 1; fi
 	grep '^XOR ERROR: no cell' $(XOR_FAULT)/top.log
 	echo 'the layer XOR caught the moved cell, the missing file and the missing top cell'
+
+# ====================================================================
+# Clock tree script on a bad floorplan
+# ====================================================================
+CLOCK_TREE_PLACED ?= $(FLOW_RESULTS)/3_place.odb
+CLOCK_TREE_SDC    ?= $(FLOW_RESULTS)/3_place.sdc
+CLOCK_TREE_FAULT  ?= $(CHECKS_DIR)/clock_tree_fault
+CLOCK_TREE_CASES  ?= tests/cases/clock_tree_bad
+
+# Stage settings that flow/cts_pre.tcl reads, from the flow's configuration
+flow-setting    = $(shell sed -n -E 's/^export +$(1) *= *//p' $(FLOW_CONFIG))
+CLOCK_TREE_ENV := FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+                  CTS_CLUSTER_SIZE=$(call flow-setting,CTS_CLUSTER_SIZE) \
+                  CTS_BUF_DISTANCE=$(call flow-setting,CTS_BUF_DISTANCE)
+
+.PHONY: clock-tree-fault
+
+# $(call clock-tree-case,BANKS,FOLDER) takes the BANKS of slice 2 out of
+# a copy of the placed database. The script must stop on it with FLW 80.
+define clock-tree-case
+mkdir -p $(2)
+CLOCK_TREE_SOURCE=$(CLOCK_TREE_PLACED) CLOCK_TREE_TARGET=$(2)/3_place.odb CLOCK_TREE_SLICE=2 \
+    CLOCK_TREE_BANKS='$(1)' $(call layout-script,$(CLOCK_TREE_CASES)/drop_banks.tcl,$(2)/drop_banks.log) \
+    || { tail -5 $(2)/drop_banks.log; exit 1; }
+grep '^Removed' $(2)/drop_banks.log
+status=0; $(CLOCK_TREE_ENV) CLOCK_TREE_DB=$(2)/3_place.odb CLOCK_TREE_SDC=$(CLOCK_TREE_SDC) \
+    $(call layout-script,$(CLOCK_TREE_CASES)/run_clock_tree.tcl,$(2)/clock_tree.log) || status=$$?; \
+    echo "clock tree script exit status $$status"; \
+    if [ $$status -eq 0 ]; then echo 'the clock tree script ran through $(2)/3_place.odb'; exit 1; fi
+grep '\[ERROR FLW-0080\]' $(2)/clock_tree.log \
+    || { echo 'the clock tree script stopped without FLW 80'; tail -5 $(2)/clock_tree.log; exit 1; }
+endef
+
+# Both banks of slice 2 leave three slice channels. Bank B alone leaves
+# four channel tops and three bottoms, which the count must catch too.
+clock-tree-fault: $(CLOCK_TREE_PLACED) $(CLOCK_TREE_SDC)
+	rm -rf $(CLOCK_TREE_FAULT)
+	$(call clock-tree-case,a b,$(CLOCK_TREE_FAULT)/slice_2)
+	$(call clock-tree-case,b,$(CLOCK_TREE_FAULT)/bank_2b)
+	echo 'the clock tree script stopped on a slice and on a bank taken out of the floorplan'
