@@ -151,10 +151,10 @@ given in the table below.
    Netlist      ``sched.v``                 Copy of the final Verilog netlist, without fill
    Abstract     ``sched.lef``               Routed database, with each layer in use blocked
                                             over the die and the pins as placed
-   Timing       ``lib/sched_CORNER.lib``    Routed database and extracted wires, in a layout
-                                            session with that corner alone loaded
-   Parasitics   ``spef/sched_CORNER.spef``  Extracted by the layout tool with the platform's
-                                            RC rules, in the same session
+   Timing       ``lib/sched_CORNER.lib``    Routed database and the corner's SPEF, in a run of
+                                            the layout tool with that corner alone loaded
+   Parasitics   ``spef/sched_CORNER.spef``  Extracted by OpenROAD from the final DEF with the
+                                            platform's RC rules, capacitance scaled by corner
    Constraints  ``sdc/sched_MODE.sdc``      Self-contained copy of the mode's constraints
    ===========  ==========================  ====================================================
 
@@ -163,32 +163,41 @@ view at -40 C, so their -55 C view stands in at the fast corner.
 
 .. table:: Corners
 
-   ====================  ====================================  ======================
-   Corner                Cells                                 SRAMs
-   ====================  ====================================  ======================
-   ``slow_1p08V_125C``   ``sg13g2_stdcell_slow_1p08V_125C``    ``slow_1p08V_125C``
-   ``typ_1p20V_25C``     ``sg13g2_stdcell_typ_1p20V_25C``      ``typ_1p20V_25C``
-   ``fast_1p32V_m40C``   ``sg13g2_stdcell_fast_1p32V_m40C``    ``fast_1p32V_m55C``
-   ====================  ====================================  ======================
+   ====================  ====================================  ======================  ===========
+   Corner                Cells                                 SRAMs                   Capacitance
+   ====================  ====================================  ======================  ===========
+   ``slow_1p08V_125C``   ``sg13g2_stdcell_slow_1p08V_125C``    ``slow_1p08V_125C``     1.12
+   ``typ_1p20V_25C``     ``sg13g2_stdcell_typ_1p20V_25C``      ``typ_1p20V_25C``       1.00
+   ``fast_1p32V_m40C``   ``sg13g2_stdcell_fast_1p32V_m40C``    ``fast_1p32V_m55C``     0.88
+   ====================  ====================================  ======================  ===========
 
-The platform's RC rules hold one nominal model, so the three SPEF files carry
-the same wires, and the corners differ in their cells and macros only.
-Sign-off extracts its wires with more capacitance at the slow corner and less
-at the fast one. The views are therefore slightly optimistic against
-sign-off, for setup at the slow corner and for hold at the fast one.
+Each corner's wires are extracted as the sign-off extracts them. OpenROAD
+reads the technology, cell and SRAM LEF and the final DEF, sets the
+sign-off's cut resistances and extracts with the platform's RC rules, which
+hold one nominal model. The slow and fast corners then scale the coupling
+and ground capacitance by the factor in the table above (``adjust_rc``) and
+keep the nominal resistance. The layout tool has no such scaling
+(``tools/README.rst``), so it only writes each Liberty view, from the SPEF
+that OpenROAD wrote. On A0 the three SPEF files equal the sign-off's own net
+by net, whose slow and fast files carry the nominal values with a
+capacitance unit of 1.12 and 0.88 pF.
 
 The timing views are written from the functional constraints with the
 ``set_driving_cell`` lines taken out, because a timing model can count the
 driving cell of the clock port into each arc. On A0 the slow view came out
-the same with and without them. Each corner is written in a session of its
+the same with and without them. Each corner is written in a run of its
 own, because a view written with several corners loaded can take the slow
 corner's clock-to-output. The views cover the functional mode, with
-``scan_mode`` at 0. Port delays and loads do not enter the model, but the 5%
-derates of the constraints do, early and late, so a derate that the chip
-puts on the block's arcs counts twice. The model leaves out exceptions with ``-to``,
-which can only make it tighter than the layout. Each such exception in the
-constraints starts at a clock or at a register inside the block, so none of
-them applies to a port arc.
+``scan_mode`` at 0. Port delays and loads do not enter the model. The 5%
+derates of the constraints enter its setup and hold arcs, early and late, but
+not its clock-to-output arcs, which hold the block's delays without derate.
+The chip's own 5% cell derates must therefore apply to the block's instance
+as to any other cell, and a check derate (``-cell_check``) on it would count
+twice. Without them the slow view's clock-to-output of ``trk_ready`` reads
+4.480 ns, 5% short of the sign-off's 4.701 ns (run 15). The model leaves out
+exceptions with ``-to``, which can only make it tighter than the layout. Each
+such exception in the constraints starts at a clock or at a register inside
+the block, so none of them applies to a port arc.
 
 The constraints come in two modes, ``func`` from ``constraints/sched_func.sdc``
 and ``shift`` from ``constraints/sched_shift.sdc``. Both source the sign-off
@@ -200,21 +209,57 @@ instance names are those inside the block. The copies set propagated clocks
 only where ``::clock_tree_built`` is 1, as in the block's flow, so the chip
 must set it before reading them.
 
-The clock-to-output times of the timing views, with a 0.1 ns slew at the clock
-port and 10 fF on each output, are given in the table below (A0, from
-``make views-a0`` on the layout of run 10). They include the clock tree
-inside the block. The views of A1 differ from them by 1 ps at most.
+The clock-to-output arcs of the timing views, with a 0.1 ns slew at the clock
+port, 10 fF on each output and no derate, are given in the table below (A0,
+from ``make views-a0`` on the release layout in run 15). They include the
+clock tree inside the block. The views of A1 differ from them by 3 ps at most.
 
 .. table:: Clock-to-output, longest of each interface (ns)
 
    ======================  ========  ===========  ========
    Outputs                 Slow      Typical      Fast
    ======================  ========  ===========  ========
-   ``trk_ready``           4.208     2.645        1.761
-   ``path_*``              2.780     1.774        1.199
-   ``apb_*``               0.999     0.649        0.438
-   ``scan_out[*]``         3.786     2.421        1.616
+   ``trk_ready``           4.449     2.685        1.721
+   ``path_*``              2.889     1.817        1.216
+   ``apb_*``               1.020     0.651        0.435
+   ``scan_out[*]``         4.064     2.504        1.615
    ======================  ========  ===========  ========
+
+The views agree with the sign-off's own timing of the same ports, as the table
+below gives for A0 from ``make views-compare`` in run 15
+(``runs/15_views_rc.rst``). Each view is placed in a test top with the
+driving cell, load and derates of the functional constraints, and the worst
+arc of each interface is compared with the sign-off's figure for the same
+port. A setup or hold figure is the requirement at the port, and a
+clock-to-output figure the arrival at the port, both counted from the clock
+edge at the input of the clock port's driving cell. The sign-off's figures are
+taken from its slack with the period, the uncertainty, the port's budget and
+the latency of the budget's reference pin, which the derates make 5% later for
+setup and 5% earlier for hold. The limit is 2% or 20 ps, whichever is larger.
+
+.. table:: Views against the sign-off, A0 (ns)
+
+   ==========================  ==========  =================  =======  ========  ==========
+   Arc, corner                 Interface   Worst port         View     Sign-off  Difference
+   ==========================  ==========  =================  =======  ========  ==========
+   Setup, slow                 ``trk_*``   ``trk_valid``      1.151    1.151     0.000
+   Setup, slow                 ``path_*``  ``path_ready``     1.245    1.245     -0.001
+   Setup, slow                 ``apb_*``   ``apb_sel``        1.484    1.485     -0.001
+   Clock-to-output, slow       ``trk_*``   ``trk_ready``      4.704    4.701     +0.003
+   Clock-to-output, slow       ``path_*``  ``path_valid``     3.066    3.063     +0.003
+   Clock-to-output, slow       ``apb_*``   ``apb_rdata[22]``  1.098    1.095     +0.003
+   Hold, fast                  ``trk_*``   ``trk_data[36]``   0.578    0.577     +0.001
+   Hold, fast                  ``path_*``  ``path_sync``      0.582    0.581     +0.001
+   Hold, fast                  ``apb_*``   ``apb_addr[3]``    -0.018   -0.020    +0.002
+   Min clock-to-output, fast   ``trk_*``   ``trk_ready``      1.077    1.076     +0.001
+   Min clock-to-output, fast   ``path_*``  ``path_data[17]``  1.007    1.006     +0.001
+   Min clock-to-output, fast   ``apb_*``   ``apb_slverr``     0.362    0.361     +0.001
+   ==========================  ==========  =================  =======  ========  ==========
+
+The remaining differences of 1 to 3 ps lie in the model's own approximations.
+Its tables are looked up at the slews and loads of the test top, where each
+port is one lumped capacitance (18.6 fF at ``clk_core``, with a slew of 75.6 ps
+against 73.4 ps on the sign-off's extracted net).
 
 Each run of ``make views-a0`` or ``make views-a1`` checks its views as given
 in the table below, and ``make views-fault`` shows each check failing on a bad
@@ -236,7 +281,17 @@ input. The bad abstract and the changes to the constraints lie in
                 shapes must equal the DEF's die and pins.
    Constraints  The copy is read back alone, and the constraints that the   A copy with two lines changed
                 layout tool then writes must equal those from the source.
+   Parasitics   Every net of 0.5 fF or more must have 1.12 and 0.88 times   The typical SPEF in place of
+                its typical capacitance in the slow and fast SPEF, within   the slow one
+                0.01%, and every net the typical resistance.
    ===========  ==========================================================  ================================
+
+After the sign-off of A0, ``make views-compare`` times the views against it as
+described above and fails on a row over its limit or a figure that is
+missing. It also holds each SPEF to the sign-off's own, net by net within
+0.1%. ``make views-compare-fault`` gives it a slow table of A0 with the
+clock-to-output of ``trk_ready`` set to 1 ns and the APB outputs left out
+(``tests/cases/views_bad/bad_ports.sed``), on which it must fail.
 
 On A0 the corner check compared 81 clock-to-output and 101 setup arcs. The 29
 inputs without a setup arc are ``scan_mode``, held at 0, and the 28 data bits
@@ -248,4 +303,5 @@ scan inputs came out 2 ps longer at the typical corner than at the slow one
 check, ordering every arc, failed. Such a setup time is a small difference of the
 input path's delay and about 2.1 ns of clock insertion, both growing towards
 the slow corner, so the check now orders setup times only from 0.5 ns up. The views of both
-revisions pass all three checks in run 10 and run 12.
+revisions pass all three checks in run 10 and run 12, and all four checks in
+run 15, in which both views were built with the scaled parasitics.

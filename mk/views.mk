@@ -33,6 +33,13 @@ VIEW_MODES    := func shift
 VIEW_RULES    := $(PLATFORM_DIR)/rcx_patterns.rules
 VIEW_THREADS  := 4
 
+# The rules are nominal. As in the sign-off, the slow and fast corners
+# take 1.12 and 0.88 times their capacitance, with nominal resistance.
+VIEW_CAP_slow_1p08V_125C := 1.12
+VIEW_CAP_typ_1p20V_25C   := 1.00
+VIEW_CAP_fast_1p32V_m40C := 0.88
+VIEW_CAP_FACTORS         := --factors $(VIEW_CAP_slow_1p08V_125C) $(VIEW_CAP_fast_1p32V_m40C)
+
 VIEW_SRAM_slow_1p08V_125C := slow_1p08V_125C
 VIEW_SRAM_typ_1p20V_25C   := typ_1p20V_25C
 VIEW_SRAM_fast_1p32V_m40C := fast_1p32V_m55C
@@ -49,10 +56,13 @@ VIEW_INPUTS  = $(VIEW_SOURCE)/final/$(DESIGN).gds $(VIEW_SOURCE)/final/$(DESIGN)
 VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/lib/$(DESIGN)_$(corner).lib)
 VIEW_SPEF    = $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/spef/$(DESIGN)_$(corner).spef)
 VIEW_SDC     = $(foreach mode,$(VIEW_MODES),$(VIEW_OUT)/sdc/$(DESIGN)_$(mode).sdc)
-VIEW_CHECKS  = $(VIEW_OUT)/checks/corners.txt $(VIEW_OUT)/checks/pins.txt \
+VIEW_CHECKS  = $(VIEW_OUT)/checks/corners.txt $(VIEW_OUT)/checks/pins.txt $(VIEW_OUT)/checks/spef.txt \
                $(foreach mode,$(VIEW_MODES),$(VIEW_OUT)/checks/sdc_$(mode).txt)
 
 VIEW_LAYOUT_RUN   = $(LAYOUT_EXE) -no_init -no_splash -threads $(VIEW_THREADS) -exit
+VIEW_EXTRACT_RUN  = openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit
+VIEW_LEFS         = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                    $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 VIEW_CORNER_LIBS  = $(foreach corner,$(VIEW_CORNERS),$(corner) {$(strip $(call view-libs,$(corner)))})
 VIEW_CORNER_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(corner) $(VIEW_OUT)/spef/$(DESIGN)_$(corner).spef)
 
@@ -64,7 +74,7 @@ VIEW_LOGS         = $(VIEW_OUT)/logs
 
 view-files: $(VIEW_OUT)/$(DESIGN).gds $(VIEW_OUT)/$(DESIGN).v $(VIEW_OUT)/$(DESIGN).lef \
             $(VIEW_LIBERTY) $(VIEW_SPEF) $(VIEW_SDC) $(VIEW_CHECKS)
-	@cat $(VIEW_CHECKS) | grep -E '^(CORNERS|PINS|SDC) '
+	@cat $(VIEW_CHECKS) | grep -E '^(CORNERS|PINS|SPEF|SDC) '
 	@echo 'Views of $(VIEW_REVISION) in $(VIEW_OUT)'
 
 # A revision that is not built stops here, before any tool starts.
@@ -93,10 +103,21 @@ $(VIEW_OUT)/$(DESIGN).lef: $(VIEW_OUT)/inputs.md5 scripts/views/abstract.tcl
 	    > $(VIEW_LOGS)/abstract.log 2>&1 || { tail -20 $(VIEW_LOGS)/abstract.log; exit 1; }
 
 # ====================================================================
-# Parasitics and Liberty, one layout session a corner
+# Parasitics and Liberty, one tool run a corner
 # ====================================================================
-# The platform's rules hold one nominal model, so every corner gets the
-# same wires and differs in its cells and macros.
+# OpenROAD extracts each corner from the final DEF, since the slow and
+# fast corners need its scaling of the extracted capacitance, which the
+# layout tool lacks (tools/README.rst). OpenROAD can't read the layout
+# tool's database.
+$(VIEW_OUT)/spef/$(DESIGN)_%.spef: $(VIEW_OUT)/inputs.md5 scripts/views/extract.tcl
+	@mkdir -p $(@D) $(VIEW_LOGS)
+	@test -n '$(VIEW_CAP_$*)' || { echo 'no capacitance factor for corner $*'; exit 1; }
+	VIEW_LEFS='$(strip $(VIEW_LEFS))' VIEW_DEF=$(VIEW_SOURCE)/final/$(DESIGN).def \
+	    VIEW_RULES=$(VIEW_RULES) VIEW_CAP_SCALE=$(VIEW_CAP_$*) VIEW_SPEF=$@.new \
+	    $(VIEW_EXTRACT_RUN) scripts/views/extract.tcl \
+	    > $(VIEW_LOGS)/extract_$*.log 2>&1 || { tail -20 $(VIEW_LOGS)/extract_$*.log; exit 1; }
+	mv $@.new $@
+
 # Liberty views come from the functional constraints without the
 # driving cell, which a timing model can count into every arc.
 $(VIEW_OUT)/work/$(DESIGN)_func_views.sdc: $(FUNC_SDC)
@@ -105,12 +126,11 @@ $(VIEW_OUT)/work/$(DESIGN)_func_views.sdc: $(FUNC_SDC)
 	! grep -n 'set_driving_cell' $@.new
 	mv $@.new $@
 
-$(VIEW_OUT)/lib/$(DESIGN)_%.lib $(VIEW_OUT)/spef/$(DESIGN)_%.spef: $(VIEW_OUT)/work/$(DESIGN)_func_views.sdc \
+$(VIEW_OUT)/lib/$(DESIGN)_%.lib: $(VIEW_OUT)/spef/$(DESIGN)_%.spef $(VIEW_OUT)/work/$(DESIGN)_func_views.sdc \
         $(VIEW_OUT)/inputs.md5 scripts/views/timing_view.tcl
-	@mkdir -p $(VIEW_OUT)/lib $(VIEW_OUT)/spef $(VIEW_LOGS)
+	@mkdir -p $(@D) $(VIEW_LOGS)
 	VIEW_LIBS='$(strip $(call view-libs,$*))' VIEW_ODB=$(VIEW_DATABASE) \
-	    VIEW_RULES=$(VIEW_RULES) VIEW_SDC=$< VIEW_LIBRARY=$(DESIGN)_$* \
-	    VIEW_SPEF=$(VIEW_OUT)/spef/$(DESIGN)_$*.spef VIEW_LIBERTY=$(VIEW_OUT)/lib/$(DESIGN)_$*.lib \
+	    VIEW_SDC=$(word 2,$^) VIEW_LIBRARY=$(DESIGN)_$* VIEW_SPEF=$< VIEW_LIBERTY=$@ \
 	    $(VIEW_LAYOUT_RUN) scripts/views/timing_view.tcl \
 	    > $(VIEW_LOGS)/timing_$*.log 2>&1 || { tail -20 $(VIEW_LOGS)/timing_$*.log; exit 1; }
 
@@ -167,12 +187,18 @@ $(VIEW_OUT)/checks/corners.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/che
         scripts/views/compare_corners.tcl
 	tclsh scripts/views/compare_corners.tcl $@ $(filter %.txt,$^)
 
+# Slow and fast capacitance against typical, net by net
+$(VIEW_OUT)/checks/spef.txt: $(VIEW_SPEF) scripts/views/check_spef.py
+	@mkdir -p $(@D)
+	python3 scripts/views/check_spef.py $@ $(VIEW_SPEF) $(VIEW_CAP_FACTORS)
+
 # ====================================================================
 # Failing cases
 # ====================================================================
 # Each check must fail once on a bad input: the corner check on A0's
 # slow and fast views swapped, the pin check on a small abstract that
-# disagrees with its DEF, and the constraint check on a copy with two
+# disagrees with its DEF, the parasitics check on the typical SPEF in
+# place of the slow one, and the constraint check on a copy with two
 # constraints changed.
 VIEW_FAULT_DIR := $(VIEWS_DIR)/fault
 VIEW_BAD_DIR   := tests/cases/views_bad
@@ -194,8 +220,66 @@ view-faults:
 	grep -q '^path_valid: direction INPUT in the LEF, OUTPUT in the DEF' $(VIEW_FAULT_DIR)/pins.txt
 	grep -q '^scan_out\[0\]: in the DEF only' $(VIEW_FAULT_DIR)/pins.txt
 	grep -q '^trk_valid: shapes differ' $(VIEW_FAULT_DIR)/pins.txt
+	if python3 scripts/views/check_spef.py $(VIEW_FAULT_DIR)/spef.txt $(VIEW_OUT)/spef/$(DESIGN)_typ_1p20V_25C.spef \
+	    $(VIEW_OUT)/spef/$(DESIGN)_typ_1p20V_25C.spef $(VIEW_OUT)/spef/$(DESIGN)_fast_1p32V_m40C.spef $(VIEW_CAP_FACTORS); then \
+	    echo 'the parasitics check passed nominal capacitance at the slow corner'; exit 1; fi
+	grep -q '^slow/typical capacitance of ' $(VIEW_FAULT_DIR)/spef.txt
+	grep -q '^SPEF FAIL' $(VIEW_FAULT_DIR)/spef.txt
 	sed -f $(VIEW_BAD_DIR)/bad_copy.sed $(VIEW_OUT)/sdc/$(DESIGN)_func.sdc > $(VIEW_FAULT_DIR)/$(DESIGN)_func.sdc
 	! cmp -s $(VIEW_OUT)/sdc/$(DESIGN)_func.sdc $(VIEW_FAULT_DIR)/$(DESIGN)_func.sdc
 	$(call view-sdc-check,$(VIEW_FAULT_DIR)/$(DESIGN)_func.sdc,$(VIEW_OUT)/work/$(DESIGN)_func_source_written.sdc,$(VIEW_FAULT_DIR)/sdc_func.txt)
 	grep -q '^SDC FAIL' $(VIEW_FAULT_DIR)/sdc_func.txt
-	echo 'the corner, pin and constraint checks caught their failing cases'
+	echo 'the corner, pin, parasitics and constraint checks caught their failing cases'
+
+# ====================================================================
+# Agreement with the sign-off
+# ====================================================================
+# The slow and fast views of A0 are placed in a test top with the
+# driving cells, loads and derates of the functional constraints, and
+# their worst port arcs of each interface are compared with the
+# sign-off's own timing of the same ports. This runs after the whole
+# sign-off of A0, whose folder is VIEWS_SIGNOFF_DIR.
+.PHONY: views-compare views-compare-fault view-compare view-compare-fault
+
+VIEWS_SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+VIEW_PORT_CLOCKS  := trk_* clk_core path_* clk_core apb_* clk_apb
+VIEW_COMPARED     := slow_1p08V_125C fast_1p32V_m40C
+
+views-compare: views-a0
+	$(MAKE) --no-print-directory view-compare VIEW_REVISION=a0 \
+	    VIEW_SOURCE=$(VIEWS_A0_SOURCE) VIEW_DATABASE=$(VIEWS_A0_DATABASE)
+
+views-compare-fault: views-compare
+	$(MAKE) --no-print-directory view-compare-fault VIEW_REVISION=a0 \
+	    VIEW_SOURCE=$(VIEWS_A0_SOURCE) VIEW_DATABASE=$(VIEWS_A0_DATABASE)
+
+$(VIEW_OUT)/checks/ports_%.txt: $(VIEW_OUT)/lib/$(DESIGN)_%.lib $(FUNC_SDC) scripts/views/port_timing.tcl
+	@mkdir -p $(@D) $(VIEW_OUT)/work $(VIEW_LOGS)
+	VIEW_CELL_LIBERTY=$(PLATFORM_DIR)/lib/sg13g2_stdcell_$*.lib VIEW_LIBERTY=$< VIEW_CELL=$(DESIGN) \
+	    VIEW_TOP=$(VIEW_OUT)/work/ports_top_$*.v VIEW_PORT_CLOCKS='$(VIEW_PORT_CLOCKS)' VIEW_SDC=$(FUNC_SDC) \
+	    VIEW_PORT_ARCS=$@.new sta -no_init -no_splash -exit scripts/views/port_timing.tcl \
+	    > $(VIEW_LOGS)/ports_$*.log 2>&1 || { tail -20 $(VIEW_LOGS)/ports_$*.log; exit 1; }
+	mv $@.new $@
+
+view-compare: $(foreach corner,$(VIEW_COMPARED),$(VIEW_OUT)/checks/ports_$(corner).txt) $(VIEW_SPEF) \
+        scripts/views/compare_signoff.py scripts/views/check_spef.py
+	python3 scripts/views/check_spef.py $(VIEW_OUT)/checks/spef_signoff.txt $(VIEW_SPEF) $(VIEW_CAP_FACTORS) \
+	    --against $(foreach corner,$(VIEW_CORNERS),$(VIEWS_SIGNOFF_DIR)/parasitics/$(corner).spef)
+	python3 scripts/views/compare_signoff.py $(VIEW_OUT)/checks/signoff.txt \
+	    $(foreach corner,$(VIEW_COMPARED),$(VIEW_OUT)/checks/ports_$(corner).txt) $(VIEWS_SIGNOFF_DIR)/timing/func
+
+# A slow table with the clock-to-output of trk_ready at 1 ns and the
+# APB outputs left out must fail on both.
+view-compare-fault:
+	rm -rf $(VIEW_FAULT_DIR)/compare && mkdir -p $(VIEW_FAULT_DIR)/compare
+	sed -f $(VIEW_BAD_DIR)/bad_ports.sed $(VIEW_OUT)/checks/ports_slow_1p08V_125C.txt \
+	    > $(VIEW_FAULT_DIR)/compare/ports_slow_1p08V_125C.txt
+	! cmp -s $(VIEW_OUT)/checks/ports_slow_1p08V_125C.txt $(VIEW_FAULT_DIR)/compare/ports_slow_1p08V_125C.txt
+	if python3 scripts/views/compare_signoff.py $(VIEW_FAULT_DIR)/compare/signoff.txt \
+	    $(VIEW_FAULT_DIR)/compare/ports_slow_1p08V_125C.txt $(VIEW_OUT)/checks/ports_fast_1p32V_m40C.txt \
+	    $(VIEWS_SIGNOFF_DIR)/timing/func; then \
+	    echo 'the comparison passed a wrong view'; exit 1; fi
+	grep -q '^clock_to_output *trk_\* *trk_ready .* FAIL$$' $(VIEW_FAULT_DIR)/compare/signoff.txt
+	grep -q '^clock_to_output *apb_\* .* FAIL missing$$' $(VIEW_FAULT_DIR)/compare/signoff.txt
+	grep -q '^VIEWS FAIL' $(VIEW_FAULT_DIR)/compare/signoff.txt
+	echo 'the comparison with the sign-off caught its failing case'

@@ -1,5 +1,5 @@
 # ====================================================================
-# timing_view.tcl : parasitics and Liberty view at one corner
+# timing_view.tcl : Liberty view at one corner
 # ====================================================================
 
 # One corner only. With several loaded, a view can take the slow
@@ -9,12 +9,9 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $::env(VIEW_ODB)
 
-# ------------------------------------------------------------------
-# Extraction
-# ------------------------------------------------------------------
-extract_parasitics -ext_model_file $::env(VIEW_RULES)
-write_spef $::env(VIEW_SPEF)
+# Parasitics of this corner, written by extract.tcl
 read_spef $::env(VIEW_SPEF)
+report_parasitic_annotation
 
 # ------------------------------------------------------------------
 # Constraints
