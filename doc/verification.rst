@@ -47,7 +47,8 @@ simulation after the first.
                            frame end, during a drain and a clear, twice in a row; swap and
                            ``trk_ready`` bounds (DR-2)
    ``test=queue``          Exactly 258 points held, drain, empty, underrun count and its
-                           saturation, ``SUBFRAMES`` wrap; the first point after a core reset
+                           saturation, ``SUBFRAMES`` wrap, ``RECORDS`` carried into its upper
+                           half after a pause at 0xFFFF; the first point after a core reset
                            exactly ten cycles after ``trk_ready`` rises
    ``test=regs``           Reset values, masks, read-only and unmapped registers, errors,
                            write-1-to-clear with the event winning, ``apb_irq``, a status bit
@@ -74,28 +75,31 @@ and the whole check takes about 81 s with its build.
 
 The sign-off's coverage and mutant checks gave the figures in the table
 below (``--only coverage,mutants``, on the RTL of the same commit as this
-document).
+document, run 14). The first mutant draw is the one that CI runs. A second
+draw (``--seed 2``) was taken to find what the first one leaves.
 
-.. table:: Coverage and mutants
+.. table:: Coverage and mutants of A0
 
-   ==========================  ==========  =========
-   Figure                      Result      Bar
-   ==========================  ==========  =========
-   Lines                       99.5%       90%
-   Branches                    99.0%       90%
-   Mutants, all modules        28 of 30    26 of 30
-   Mutants, control logic      20 of 20    14 of 20
-   ==========================  ==========  =========
+   ================================  ==========  =========
+   Figure                            Result      Bar
+   ================================  ==========  =========
+   Lines                             99.8%       90%
+   Branches                          99.3%       90%
+   Mutants, all modules              28 of 30    26 of 30
+   Mutants, control logic            20 of 20    14 of 20
+   Second draw, all modules          28 of 30    26 of 30
+   Second draw, control logic        18 of 20    14 of 20
+   ================================  ==========  =========
 
-The lines not reached are the upper halves of ``POINTS`` and ``RECORDS``,
-which need 65,536 events, and one arm of the planner's row range test.
+The lines not reached are the upper half of ``POINTS``, which needs 65,536
+points, and one arm of the planner's row range test.
 
 The test-mode run catches the three mutants that show only with
 ``scan_mode`` at 1 (the APB reset bypass inverted, the ``answered`` flop of
 the register file without its reset, and an SRAM enable that ignores
 ``scan_mode``). The queue run catches the removed bypass into an empty output
-register through the exact delay of the first point. Two mutants survive,
-and no test at the ports can see either:
+register through the exact delay of the first point. Two mutants of the
+first draw survive, and no test at the ports can see either:
 
 - The test input of the planner's tables clock gate stuck at 0. In test mode
   that gate then passes only the edges it passes in functional mode, so the
@@ -111,6 +115,56 @@ and no test at the ports can see either:
   for candidates that can never be taken. The edges run takes window row 3 at
   the bottom edge 991 times, with rows 44 to 47 raised so that a read of the
   wrong row group would change a score that counted.
+
+The second draw left five survivors at first, and the queue run now catches
+one of them (mutant 20, the carry flag of ``RECORDS`` loaded in every cycle
+instead of at each record). The flag is set as the low half reaches 0xFFFF
+and must hold until the next record carries into the upper half. Loaded in
+every cycle it falls again one cycle later, so the carry is lost unless the
+next record follows at once. The queue run therefore sends ignored records
+up to 0xFFFF, pauses for 20 cycles and sends 40 more, while its underrun
+count saturates, and then reads ``RECORDS``. Four mutants of the second
+draw survive on A0, and no test at the ports can tell them from the design:
+
+- Mutant 10, the test input of slice 3's score clock gate inverted. In
+  functional mode the gate then passes every edge, so the score registers
+  load in every cycle and not only at the end of the fifth cycle of a
+  decision. Their only reader is the row's best register, which loads one
+  cycle later and so still takes the scores of that cycle. In test mode the
+  gate passes only the functional edges, which changes only pipeline
+  registers that section 12 of the interface specification leaves
+  undefined, as with the planner's tables clock gate above.
+- Mutant 26, the constant of the fallback's lower elevation clamp
+  (``fall_target_el < 0``) changed to 1. For a target of row 0 both arms
+  give row 0 and the same step, so no state changes. The sign-off's proof
+  ran out of time on it. ``make clamp-proof`` proves the planner equal to a
+  copy with the constant changed, on A0 and on A1, with Yosys's
+  ``equiv_make``, ``equiv_simple`` and ``equiv_induct`` over two cycles
+  (``scripts/proofs/planner_equiv.tcl``). ``make clamp-proof-fault`` changes
+  the constant to 2 instead, which clamps a target of row 1, and the proof
+  fails on it (8 cells unproven), as it must.
+- Mutant 91, ``~ack`` stuck at 1 in the access term of the register file.
+  The register file then takes a transfer again in every second
+  ``clk_core`` cycle until it sees the request fall, two cycles after
+  ``apb_ready`` rises. A repeated write stores the same value, and a
+  repeated read returns a value from later in the same transfer. The one
+  effect that a test can judge is a repeated write of 1 to ``INT_STATUS``,
+  which clears an event that came after the first. In A0 every event passes
+  through a flop before ``INT_STATUS``, so an event caused after
+  ``apb_ready`` rises meets the last repeated write in the same cycle at the
+  latest, and it wins there as section 8 of the interface specification
+  requires. An event inside the transfer can be cleared, but the
+  specification does not give the cycle in which a write takes effect. The
+  A1 underrun flag is set in the underrun cycle itself, and the underrun
+  run catches the mutant with it (section 6).
+- Mutant 92, ``~wen_a`` stuck at 1 in the capture enable of slice 0's bank
+  A. The capture register then also loads after a write. The macro's output
+  holds through a write, since ``A_REN`` is low, so the load repeats the
+  last read, which the register already holds. The two differ only after a
+  core reset that falls between a read and its capture, and then only until
+  the bank is next read. The clear after reset runs in that time, and
+  neither the planner nor the ingest uses the register before its own read
+  of the bank.
 
 3. Four-state check
 ===================
@@ -169,20 +223,60 @@ one row, and the halving changes a point only with ``MAX_EL_STEP`` from 1 to
 3. The underrun run sets the flag by an underrun cycle, checks that it
 stays, clears it as the register map says, raises the interrupt only with
 its enable, sets and clears in one cycle, and takes the flag across a core
-reset and an APB reset. The workload still measures 8.000 cycles a point.
+reset and an APB reset. A write of 1 to ``UNDERRUN`` is followed by one
+underrun cycle in the first ``clk_core`` cycle after ``apb_ready`` rises, at
+nine phases of the two clocks, and the flag must then read 1, since the core
+has taken the write before the bridge answers. The workload still measures
+8.000 cycles a point.
 
 On the A1 RTL the sign-off's design and bench checks pass (14 of 14 and 16 of
 16), and the patched bench fails on the A0 RTL in the new runs (for example
 ``INT_STATUS after one underrun cycle ... 0x0, expected 0x8``). Each patch
-alone passes its own bench. The mutant check on A1 caught 28 of 30 mutants
-and 20 of 20 in control logic, with the two survivors of A0. A second draw
-(``--seed 2``) left five survivors (10, 20, 26, 91, 92) that have not been
-answered. Of 13 mutants of the new A1 logic made by hand, 11 were caught. The
-direction flop loaded one cycle early is equivalent, because the step only
-changes in the last cycle of a decision. A clear of ``UNDERRUN`` that wins
-over an event in the same cycle survives: its one-cycle dip of the core
-interrupt falls between ``clk_apb`` edges at 140 and 50 MHz, and a single
-event cannot be placed against the clear cycle from the ports.
+alone passes its own bench. Of 13 mutants of the new A1 logic made by hand,
+11 were caught. The direction flop loaded one cycle early is equivalent,
+because the step only changes in the last cycle of a decision. A clear of
+``UNDERRUN`` that wins over an event in the same cycle survives: its
+one-cycle dip of the core interrupt falls between ``clk_apb`` edges at 140
+and 50 MHz, and a single event cannot be placed against the clear cycle from
+the ports.
+
+The sign-off's mutant check gave the figures in the table below on the A1
+RTL (run 14). Both draws are those of section 2.
+
+.. table:: Mutants of A1
+
+   ================================  ==========  =========
+   Draw                              Result      Bar
+   ================================  ==========  =========
+   First draw, all modules           28 of 30    26 of 30
+   First draw, control logic         20 of 20    14 of 20
+   Second draw, all modules          28 of 30    26 of 30
+   Second draw, control logic        19 of 20    14 of 20
+   ================================  ==========  =========
+
+Every survivor of either draw on A1 lies in A0 logic, and each is answered
+by a test or by the written reason in section 2, as the table below gives.
+
+.. table:: Survivors of the A1 draws
+
+   ======  ======  ==============================================  ==============================
+   Draw    Mutant  Change                                          Answer
+   ======  ======  ==============================================  ==============================
+   First   0       Test input of the planner's tables clock gate   Reason, section 2
+                   stuck at 0
+   First   1       Bit 2 of the row group of window row 3 in       Reason, section 2
+                   slice 0 stuck at 0
+   Second  10      Test input of slice 3's score clock gate        Reason, section 2
+                   inverted
+   Second  20      Carry flag of ``RECORDS`` loaded in every       Caught by ``test=queue``
+                   cycle
+   Second  26      Lower elevation clamp of the fallback against   Proved equal, section 2
+                   row 1
+   Second  91      Register file takes a request again while its   Caught by ``then=underrun``
+                   acknowledge is high
+   Second  92      Bank A of slice 0 captures its output after     Reason, section 2
+                   a write
+   ======  ======  ==============================================  ==============================
 
 7. Flow script cases
 ====================

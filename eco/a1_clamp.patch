@@ -221,7 +221,7 @@
    // Test: frame sync and swap
    // ==================================================================
  
-@@ -2006,8 +2146,8 @@
+@@ -2025,8 +2165,8 @@
  
      trace = $test$plusargs("trace");
  
@@ -232,7 +232,7 @@
      frames = new();
      model_self_test(seed);
  
-@@ -2029,6 +2169,7 @@
+@@ -2048,6 +2188,7 @@
      case (name)
        "workload":    test_workload();
        "mixed":       test_mixed();

@@ -140,7 +140,7 @@
        fail($sformatf("%s: apb_irq %b, expected %b", where, apb_irq, regs.irq()));
      $display("%s: %0d points, %0d records, %0d syncs, %0d swaps, at most %0d model states",
               where, stream.observed, frames.records, frames.subframes, frames.swaps, stream.most_live);
-@@ -1308,6 +1332,120 @@
+@@ -1327,6 +1351,151 @@
    endtask
  
    // ==================================================================
@@ -161,6 +161,10 @@
 +  endtask
 +
 +  task automatic test_underrun();
++    logic [31:0] data;
++    bit          slverr;
++    bit          aborted;
++
 +    @(negedge clk_core);
 +    power_up();
 +    wait_init();
@@ -245,6 +249,33 @@
 +    reg_check(REG_INT_STATUS, 32'h8, '1, "INT_STATUS after a clear in an underrun cycle ");
 +    run_points_until(stream.observed + 40);
 +
++    // An underrun cycle just after a write that clears the flag sets it again. apb_ready
++    // rises only once the core has taken the write, so the cycle after it follows the clear.
++    ready_mode = READY_MANUAL;
++    path_ready <= #1 1'b0;
++    for (int clear = 0; clear < 3; clear++) begin
++      enable_in_clear(20 + 40 * clear, 30);
++      for (int trial = 0; trial < 3; trial++) begin
++        fork
++          begin
++            @(posedge apb_ready);
++            void'(regs.write(REG_INT_STATUS, 32'h8));
++            #0.1;
++            path_ready = 1'b1;
++            @(posedge clk_core);
++            path_ready <= #1 1'b0;
++          end
++          apb_access(1, REG_INT_STATUS, 32'h8, data, slverr, aborted);
++        join
++        if (frames.state != FRAME_INIT)
++          fail("underrun: the clear ended before an underrun cycle after a write of INT_STATUS");
++        reg_check(REG_INT_STATUS, 32'h8, '1,
++                  $sformatf("INT_STATUS after an underrun cycle just after its clear, trial %0d ", 3 * clear + trial));
++      end
++    end
++    ready_mode = READY_HIGH;
++    run_points_until(stream.observed + 40);
++
 +    // A core reset clears the flag
 +    core_cycles(2);
 +    #2.7;
@@ -261,7 +292,7 @@
    // Test: test mode
    // ==================================================================
  
-@@ -1515,6 +1653,7 @@
+@@ -1534,6 +1703,7 @@
      reg_check(REG_CTRL, 32'h1, '1, "CTRL ");
      planner_stop();
      reg_check(REG_CTRL, 32'h0, '1, "CTRL ");
@@ -269,7 +300,7 @@
  
      // Sync missed: W1C, write of 0, irq latency
      reg_write(REG_INT_ENABLE, 32'h2);
-@@ -2011,8 +2150,8 @@
+@@ -2030,8 +2200,8 @@
      frames = new();
      model_self_test(seed);
  
@@ -280,7 +311,7 @@
  
      power_up();
      wait_init();
-@@ -2037,6 +2176,7 @@
+@@ -2056,6 +2226,7 @@
        "reset_core":  test_reset_core();
        "reset_apb":   test_reset_apb();
        "reset_both":  test_reset_both();

@@ -398,11 +398,16 @@ package sched_check_pkg;
                          0, 0, $urandom_range(prio_high, prio_low), $urandom);
     endfunction
 
+    // Kind 2 or 3, which is accepted and counted but changes no cell
+    static function logic [63:0] ignored();
+      return make_record(2 + $urandom_range(1), $urandom, $urandom, $urandom, $urandom, $urandom,
+                         $urandom, $urandom, $urandom);
+    endfunction
+
     // Any kind, with velocities and sizes over their whole ranges
     static function logic [63:0] any();
       if ($urandom_range(99) < 3)
-        return make_record(2 + $urandom_range(1), $urandom, $urandom, $urandom, $urandom, $urandom,
-                           $urandom, $urandom, $urandom);
+        return ignored();
       return make_record(0, $urandom_range(127), $urandom_range(63), $urandom_range(15), $urandom_range(15),
                          int'($urandom_range(127)) - 64, int'($urandom_range(63)) - 32,
                          $urandom_range(255), $urandom);

@@ -1222,6 +1222,22 @@ module sched_tb;
   // Test: path queue
   // ==================================================================
 
+  // Ignored records past the wrap of the low half of RECORDS. They pause at 0xFFFF, so the
+  // carry into the upper half must wait for the next record.
+  task automatic records_past_wrap();
+    longint wrap;
+    wrap = frames.records - (frames.records % 65536) + 65535;
+    while (frames.records + record_queue.size() < wrap)
+      send(sched_records::ignored());
+    while (frames.records < wrap)
+      core_cycles(1);
+    core_cycles(20);
+    reg_check(REG_RECORDS, 32'(frames.records), '1, "RECORDS before the low half wraps ");
+    for (int index = 0; index < 40; index++)
+      send(sched_records::ignored());
+    wait_records_done();
+  endtask
+
   task automatic test_queue();
     longint taken;
     load_frame(40);
@@ -1276,8 +1292,11 @@ module sched_tb;
     // A sync in every cycle meanwhile, so that SUBFRAMES wraps
     @(posedge clk_core);
     path_sync <= #1 1'b1;
-    while (underrun_count < 65536 + 64)
-      core_cycles(64);
+    fork
+      while (underrun_count < 65536 + 64)
+        core_cycles(64);
+      records_past_wrap();
+    join
     path_sync <= #1 1'b0;
     ready_mode = READY_LOW;
     core_cycles(4);
