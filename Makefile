@@ -223,7 +223,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: gds power-sources clock-report check-floorplan xcheck xcheck-fault
 	$(MAKE) --no-print-directory scan-shift scan-shift-fault xcheck-netlist xcheck-netlist-fault clock-tree-fault
-	$(MAKE) --no-print-directory a1-rtl a1-synth a1 a1-equiv a1-equiv-fault a1-scan
+	$(MAKE) --no-print-directory a1-rtl a1-synth a1 a1-equiv a1-equiv-fault a1-scan clamp-proof clamp-proof-fault
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=build/a1/final/$(DESIGN).v \
 	    XCHECK_NETLIST_DIR=$(CHECKS_DIR)/xcheck_netlist_a1
 	$(MAKE) --no-print-directory xor xor-fault views views-fault
