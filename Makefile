@@ -230,7 +230,7 @@ signoff: gds power-sources clock-report check-floorplan xcheck xcheck-fault
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(LATE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	signoff run signoff/$(DESIGN)_a1.toml -j $(LATE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_a1 || status=1; \
-	$(MAKE) --no-print-directory views-compare views-compare-fault || status=1; \
+	$(MAKE) --no-print-directory views-compare views-compare-fault power-breakdown power-breakdown-fault || status=1; \
 	exit $$status
 
 ci: equiv early check-floorplan xcheck xcheck-fault a1-rtl

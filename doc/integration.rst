@@ -86,8 +86,102 @@ static drop inside the block is held to 3% of the supply with those crossings
 as the only sources, so the chip's own drop down to TopMetal2 comes on top of
 it and must be budgeted by the chip. The sign-off of run 10 reads 1.63%
 (19.5 mV) inside the block and 27.4 mW at the bench's sustained workload at
-the typical corner, 9.7 mW of it in the clock network and 7.0 mW in the
-SRAMs.
+the typical corner.
+
+The clock takes two thirds of that power, 9.7 mW in the clock tree cells and
+gates and 8.5 mW at the flops' clock pins, as run 16
+(``runs/16_power_breakdown.rst``) measured on the same layout and activity.
+The sign-off's clock figure of 9.7 mW counts the 1,389 tree cells, the designed
+trunk, rows and taps included, and the 46 gates, but not the flops' clock
+pins. The power by class is given in the table below.
+
+.. table:: Power by class, typical corner, workload
+
+   ===============================  ========  =====
+   Class                            mW        Share
+   ===============================  ========  =====
+   SRAM macros (10)                 6.954     25.4%
+   Flops, clock pins                8.454     30.9%
+   Flops, data side                 0.980     3.6%
+   Clock tree cells (1,389)         9.545     34.9%
+   Clock gates (46)                 0.171     0.6%
+   Data buffers and delay cells     0.430     1.6%
+   Logic, inverters and ties        0.847     3.1%
+   Leakage, all cells               0.011     0.0%
+   Total                            27.381    100%
+   ===============================  ========  =====
+
+The leakage row is also contained in the rows above it. The power by unit is
+given in the table below, with the part of each unit that the clock takes.
+Unnamed cells are given the unit of their nearest named loads, and clock
+cells the unit of the registers below them when that unit is the only one.
+
+.. table:: Power by unit, typical corner, workload
+
+   ====================  ========  ==========
+   Unit                  mW        Clock (mW)
+   ====================  ========  ==========
+   Slices 0 to 3         10.765    5.077
+   Age grid              4.322     1.174
+   Clock tree, shared    3.973     3.973
+   Spare cells           2.055     2.047
+   Registers             1.765     1.717
+   Ingest                1.591     1.409
+   Planner               1.370     1.309
+   Path queue            0.874     0.824
+   Frame sequencer       0.443     0.414
+   APB bridge            0.209     0.208
+   Reset synchronizers   0.017     0.017
+   ====================  ========  ==========
+
+The clock network is split by level in the table below.
+
+.. table:: Clock network by level
+
+   ====================================  =====  ========  =====
+   Level                                 Cells  Area um2  mW
+   ====================================  =====  ========  =====
+   Trunk: root, hub, branches            4      181       0.168
+   Row, east row and gate row buffers    12     544       0.567
+   Register, gate and APB taps           25     590       0.607
+   SRAM clock drivers                    5      118       0.070
+   Gate buffers                          46     668       0.076
+   Balance chains                        214    2,263     0.924
+   Tree builder, upper levels            289    10,602    3.344
+   Tree builder, leaf buffers            794    25,970    3.788
+   Clock gates                           46     1,419     0.171
+   Clock network                         1,435  42,354    9.716
+   ====================================  =====  ========  =====
+
+Of the 5,485 flops, 4,424 (80.7%) are behind the 46 clock gates. The 1,061
+ungated flops draw 5.5 of the 8.5 mW at the clock pins, and 200 of them are
+spare flops. 730 of them hold a load enable (a recirculating mux), which is
+true on 0.176 of their clock's edges on average in the workload. Many load
+once a decision, on 0.1199 of the core edges (6,002 points in 50,047
+cycles), while the ingest queue pointers load on 0.88 to 0.95. The coverage
+and the mean share of edges on which an ungated enable flop loads are given
+by unit in the table below (``clk_apb`` edges for the APB bridge).
+
+.. table:: Clock gating and load enables
+
+   ===================  =====  ======  =======  ============  ===========
+   Unit                 Flops  Gated   Ungated  With enable   Enable true
+   ===================  =====  ======  =======  ============  ===========
+   Slices 0 to 3        3,004  96.3%   112      96            0.083
+   Planner              919    98.7%   12       0             .
+   Age grid             614    96.6%   21       20            0.126
+   Ingest               237    0%      237      231           0.407
+   Path queue           135    23.7%   103      91            0.047
+   Registers            223    0%      223      212           0.085
+   APB bridge           80     0%      80       71            0.001
+   Frame sequencer      69     0%      69       9             0.002
+   Reset synchronizers  4      0%      4        0             .
+   Spare cells          200    0%      200      0             .
+   Total                5,485  80.7%   1,061    730           0.176
+   ===================  =====  ======  =======  ============  ===========
+
+The figures rest on the sign-off's reading of the flops' clock pin tables,
+which may overstate the clock pins by up to 3.7 mW (run 16, section 7).
 
 5. Routing
 ==========

@@ -1,0 +1,540 @@
+#!/usr/bin/env python3
+# ====================================================================
+# breakdown.py : power tables by class, unit and clock level
+# ====================================================================
+"""Workload power of the routed block by class, unit and clock level.
+
+Every instance must fall in exactly one class and one unit, and the
+classes must add up to the sign-off's total within 0.1%.
+"""
+
+import argparse
+import collections
+import json
+import os
+import re
+import sys
+
+TOLERANCE = 0.001
+
+
+class BreakdownError(Exception):
+    pass
+
+
+def read_tsv(path, header_start):
+    if not os.path.exists(path):
+        raise BreakdownError(f"can't read {path}")
+    with open(path) as handle:
+        lines = [line.rstrip("\n") for line in handle if not line.startswith("#")]
+    if not lines or not lines[0].startswith(header_start):
+        raise BreakdownError(f"{path} does not start with its header")
+    header = lines[0].split("\t")
+    rows = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            raise BreakdownError(f"{path}:{number}: unparsed line: {line[:120]}")
+        rows.append(dict(zip(header, fields)))
+    return rows
+
+
+# ====================================================================
+# Classes
+# ====================================================================
+# Cell families by master name. A master outside this table stops the
+# breakdown, so that a new kind of cell is looked at before it is summed.
+FAMILIES = [
+    ("sram", r"RM_IHPSG13_1P_\w+"),
+    ("flop", r"sg13g2_s?df\w+_\d+"),
+    ("clock_gate", r"sg13g2_s?lgcp_\d+"),
+    ("buffer", r"sg13g2_(buf|dlygate4sd[123])_\d+"),
+    ("inverter", r"sg13g2_inv_\d+"),
+    ("logic", r"sg13g2_(nand|nor|and|or|xor|xnor)\d+b?_\d+|sg13g2_a\d+oi_\d+|sg13g2_a\d+o_\d+"
+              r"|sg13g2_o\d+ai_\d+|sg13g2_nand\d+b_\d+|sg13g2_mux[24]_\d+|sg13g2_tie(hi|lo)"),
+    ("physical", r"sg13g2_(fill_\d+|decap_\d+|antennanp)"),
+]
+FAMILY_PATTERNS = [(family, re.compile(pattern + r"$")) for family, pattern in FAMILIES]
+
+CLASSES = [
+    ("sram", "SRAM macros"),
+    ("flop_clock", "Flops, clock pins"),
+    ("flop_data", "Flops, data side"),
+    ("clock_tree", "Clock tree cells"),
+    ("clock_gate", "Clock gates"),
+    ("data_buffer", "Data buffers and delay cells"),
+    ("logic", "Logic, inverters and ties"),
+    ("physical", "Fill, decap and antenna cells"),
+]
+
+# Clock network cells by the names that flow/clock_tree.tcl and the tree
+# builder give them
+CLOCK_LEVELS = [
+    ("trunk", "Trunk: root, hub, branches", r"clock_(root|hub|branch_(north|south))\d*"),
+    ("row", "Row, east row and gate row buffers", r"clock_(east_row|gate_row|row)_\d+"),
+    ("tap", "Register, gate and APB taps", r"clock_(tap|gates)_(channel|east)_[\d_]+|clock_apb\d*"),
+    ("sram", "SRAM clock drivers", r"clock_sram_(\d+|east)\d*"),
+    ("gate_buffer", "Gate buffers", r"clock_gated\d*"),
+    ("balance", "Balance chains", r"clock_delay\d*"),
+    ("tree_inner", "Tree builder, upper levels", r"clkbuf_(?!leaf_)\w+"),
+    ("tree_leaf", "Tree builder, leaf buffers", r"clkbuf_leaf_\d+_\w+"),
+    ("gate", "Clock gates", None),
+]
+LEVEL_PATTERNS = [(level, re.compile(pattern + r"$")) for level, _, pattern in CLOCK_LEVELS if pattern]
+
+
+def family_of(cell):
+    for family, pattern in FAMILY_PATTERNS:
+        if pattern.match(cell):
+            return family
+    return None
+
+
+def classify(rows):
+    for row in rows:
+        family = family_of(row["cell"])
+        if family is None:
+            raise BreakdownError(f"{row['instance']}: cell {row['cell']} can't be classified")
+        in_network = row["clock"] != "-" and row["sink_pin"] == "-"
+        row["family"] = family
+        row["clock_level"] = "-"
+        if family == "clock_gate":
+            if not in_network:
+                raise BreakdownError(f"{row['instance']}: clock gate outside the clock network")
+            row["class"] = "clock_gate"
+            row["clock_level"] = "gate"
+        elif in_network:
+            if family not in ("buffer", "inverter"):
+                raise BreakdownError(f"{row['instance']}: {row['cell']} in the clock network can't be classified")
+            row["class"] = "clock_tree"
+            for level, pattern in LEVEL_PATTERNS:
+                if pattern.match(row["instance"]):
+                    row["clock_level"] = level
+                    break
+            else:
+                raise BreakdownError(f"{row['instance']}: clock cell whose level can't be classified")
+        elif family == "sram":
+            row["class"] = "sram"
+        elif family == "flop":
+            if row["clock_pin_internal_w"] == "-":
+                raise BreakdownError(f"{row['instance']}: flop without a clock pin analysis")
+            row["class"] = "flop"
+        elif family == "buffer":
+            row["class"] = "data_buffer"
+        elif family in ("inverter", "logic"):
+            row["class"] = "logic"
+        else:
+            row["class"] = "physical"
+        for key in ("internal_w", "switching_w", "leakage_w", "total_w", "area_um2"):
+            row[key] = float(row[key])
+
+
+def power_parts(row):
+    """[(class, internal, switching, leakage)] of one instance; a flop gives two."""
+    if row["class"] != "flop":
+        return [(row["class"], row["internal_w"], row["switching_w"], row["leakage_w"])]
+    clock_pin = float(row["clock_pin_internal_w"])
+    return [("flop_clock", clock_pin, 0.0, 0.0),
+            ("flop_data", row["internal_w"] - clock_pin, row["switching_w"], row["leakage_w"])]
+
+
+# ====================================================================
+# Units
+# ====================================================================
+UNIT_NAMES = [
+    ("slice0", "Slice 0"), ("slice1", "Slice 1"), ("slice2", "Slice 2"), ("slice3", "Slice 3"),
+    ("planner", "Planner"), ("age", "Age grid"), ("ingest", "Ingest"), ("pathq", "Path queue"),
+    ("regs", "Registers"), ("bridge", "APB bridge"), ("frame", "Frame sequencer"),
+    ("resets", "Reset synchronizers"), ("spares", "Spare cells"),
+    ("clock_shared", "Clock tree, shared"), ("physical", "Fill, decap and antenna cells"),
+]
+PREFIXES = [
+    (re.compile(r"g_slice\[(\d)\]\.u_slice\."), None),
+    (re.compile(r"u_planner\."), "planner"), (re.compile(r"u_age\."), "age"),
+    (re.compile(r"u_ingest\."), "ingest"), (re.compile(r"u_pathq\."), "pathq"),
+    (re.compile(r"u_regs\."), "regs"), (re.compile(r"u_bridge\."), "bridge"),
+    (re.compile(r"u_frame\."), "frame"), (re.compile(r"u_(core|apb)_reset\."), "resets"),
+    (re.compile(r"spare_\d+_"), "spares"),
+]
+
+
+def unit_by_name(name):
+    for pattern, unit in PREFIXES:
+        match = pattern.match(name)
+        if match:
+            return unit if unit else f"slice{match.group(1)}"
+    return None
+
+
+def attribute_units(rows, pins_path):
+    """Give every instance one unit: by its name, else by the clock sinks
+    below it, else by the nearest named cells on its nets."""
+    by_name = {row["instance"]: row for row in rows}
+    for row in rows:
+        row["unit"] = unit_by_name(row["instance"])
+        row["unit_rule"] = "name" if row["unit"] else "-"
+        if row["unit"] is None and row["class"] == "physical":
+            row["unit"], row["unit_rule"] = "physical", "physical"
+
+    # Clock cells take the unit of every sink below them when all sinks
+    # share one, and are shared otherwise.
+    children = collections.defaultdict(list)
+    for row in rows:
+        if row["driver"] != "-":
+            children[row["driver"]].append(row["instance"])
+    sink_units = {}
+
+    def units_below(name):
+        if name in sink_units:
+            return sink_units[name]
+        found = set()
+        stack = [name]
+        while stack:
+            current = stack.pop()
+            for child in children.get(current, []):
+                child_row = by_name[child]
+                if child_row["sink_pin"] != "-":
+                    found.add(child_row["unit"])
+                else:
+                    stack.append(child)
+        sink_units[name] = found
+        return found
+
+    for row in rows:
+        if row["clock"] != "-" and row["sink_pin"] == "-" and row["unit"] is None:
+            below = units_below(row["instance"])
+            if None in below:
+                raise BreakdownError(f"{row['instance']}: a clock sink below it has no unit")
+            if len(below) == 1:
+                row["unit"], row["unit_rule"] = below.pop(), "clock sinks"
+            else:
+                row["unit"], row["unit_rule"] = "clock_shared", "clock sinks"
+
+    # Data cells: nearest named loads first, then nearest named drivers
+    drivers = collections.defaultdict(set)
+    loads = collections.defaultdict(set)
+    for pin in read_tsv(pins_path, "net"):
+        if pin["direction"] == "output":
+            drivers[pin["net"]].add(pin["instance"])
+        elif pin["direction"] == "input":
+            loads[pin["net"]].add(pin["instance"])
+    fanout = collections.defaultdict(set)
+    fanin = collections.defaultdict(set)
+    for net, sources in drivers.items():
+        for source in sources:
+            for load in loads.get(net, ()):
+                if load != source:
+                    fanout[source].add(load)
+                    fanin[load].add(source)
+
+    for rule, backward in (("nearest loads", fanin), ("nearest drivers", fanout)):
+        frontier = {row["instance"] for row in rows if row["unit"] and row["unit"] not in ("physical", "clock_shared")}
+        while frontier:
+            votes = collections.defaultdict(collections.Counter)
+            for named in frontier:
+                for neighbour in backward.get(named, ()):
+                    if neighbour in by_name and by_name[neighbour]["unit"] is None:
+                        votes[neighbour][by_name[named]["unit"]] += 1
+            frontier = set()
+            for name, counter in votes.items():
+                best = max(counter.items(), key=lambda item: (item[1], item[0]))[0]
+                by_name[name]["unit"], by_name[name]["unit_rule"] = best, rule
+                frontier.add(name)
+
+    left = [row["instance"] for row in rows if row["unit"] is None]
+    if left:
+        raise BreakdownError(f"{len(left)} instances can't be given a unit, first {left[0]}")
+
+
+# ====================================================================
+# Enables of the ungated flops
+# ====================================================================
+FLOP_NAME = re.compile(r"(?P<base>.+?)(?P<index>(\[\d+\])*)\$_(?P<kind>\w+?)_$")
+
+
+def enable_table(rows, enables_path):
+    counts = collections.defaultdict(list)
+    for entry in read_tsv(enables_path, "register"):
+        counts[entry["register"]].append(entry)
+    flops = [row for row in rows if row["class"] == "flop"]
+    dimensions = collections.defaultdict(lambda: [0, 0])
+    parsed = {}
+    for row in flops:
+        match = FLOP_NAME.match(row["instance"])
+        if not match:
+            continue
+        indices = [int(value) for value in re.findall(r"\d+", match.group("index"))]
+        parsed[row["instance"]] = (match.group("base"), indices, match.group("kind"))
+        if len(indices) == 2:
+            sizes = dimensions[match.group("base")]
+            sizes[0] = max(sizes[0], indices[0] + 1)
+            sizes[1] = max(sizes[1], indices[1] + 1)
+    for row in flops:
+        row["enable_kind"] = "spare" if row["unit"] == "spares" else "none"
+        row["enable_share"] = None
+        if row["instance"] not in parsed:
+            if row["unit"] != "spares":
+                raise BreakdownError(f"{row['instance']}: flop name can't be read as a register")
+            continue
+        base, indices, kind = parsed[row["instance"]]
+        if not kind.startswith("DFFE"):
+            continue
+        row["enable_kind"] = "enable"
+        # An array element of a one-dimensional unpacked array lies with
+        # its first element in the highest bits of the elaborated vector.
+        entries = counts.get(base, [])
+        if len(indices) == 2:
+            elements, width = dimensions[base]
+            bit = (elements - 1 - indices[0]) * width + indices[1]
+        else:
+            bit = indices[0] if indices else 0
+        found = [entry for entry in entries if int(entry["index"]) == bit]
+        if len(indices) == 2 and found and int(found[0]["width"]) != elements * width:
+            found = []
+        if not found:
+            row["enable_kind"] = "enable_unmatched"
+            continue
+        edges, loaded = int(found[0]["edges"]), int(found[0]["loads"])
+        if edges == 0:
+            raise BreakdownError(f"{row['instance']}: its enable's clock never ran")
+        row["enable_share"] = loaded / edges
+        row["enable_clock"] = found[0]["clock"]
+        row["enable_number"] = found[0]["enable"]
+
+
+# ====================================================================
+# Tables
+# ====================================================================
+def milliwatts(value):
+    return f"{value * 1e3:.3f}"
+
+
+def write_table(handle, title, header, lines, widths):
+    handle.write(f"{title}\n")
+    rule = "  ".join("=" * width for width in widths)
+    handle.write(rule + "\n")
+    handle.write("  ".join(f"{cell:<{width}}" for cell, width in zip(header, widths)).rstrip() + "\n")
+    handle.write(rule + "\n")
+    for line in lines:
+        handle.write("  ".join(f"{str(cell):<{width}}" for cell, width in zip(line, widths)).rstrip() + "\n")
+    handle.write(rule + "\n\n")
+
+
+def clock_pins(rows):
+    return sum(float(row["clock_pin_internal_w"]) for row in rows)
+
+
+def class_sums(rows):
+    sums = {name: [0, 0.0, 0.0, 0.0, 0.0] for name, _ in CLASSES}
+    for row in rows:
+        for part, internal, switching, leakage in power_parts(row):
+            entry = sums[part]
+            if part != "flop_clock":
+                entry[0] += 1
+                entry[1] += row["area_um2"]
+            entry[2] += internal
+            entry[3] += switching
+            entry[4] += leakage
+    return sums
+
+
+def report(rows, signoff, out_dir):
+    total = sum(row["total_w"] for row in rows)
+    sums = class_sums(rows)
+    class_total = sum(entry[2] + entry[3] + entry[4] for entry in sums.values())
+    signoff_total = signoff["power_mw"] * 1e-3
+    deviation = abs(class_total - signoff_total) / signoff_total
+    lines = []
+    for name, label in CLASSES:
+        count, area, internal, switching, leakage = sums[name]
+        dynamic = internal + switching
+        lines.append([label, count if name != "flop_clock" else ".", f"{area:,.0f}" if name != "flop_clock" else ".",
+                      milliwatts(internal), milliwatts(switching), milliwatts(dynamic), milliwatts(leakage),
+                      milliwatts(dynamic + leakage), f"{(dynamic + leakage) / class_total * 100:.1f}"])
+    leakage_total = sum(entry[4] for entry in sums.values())
+    lines.append(["Total", len(rows), f"{sum(row['area_um2'] for row in rows):,.0f}",
+                  milliwatts(sum(entry[2] for entry in sums.values())),
+                  milliwatts(sum(entry[3] for entry in sums.values())),
+                  milliwatts(class_total - leakage_total), milliwatts(leakage_total),
+                  milliwatts(class_total), "100.0"])
+
+    with open(os.path.join(out_dir, "breakdown.txt"), "w") as handle:
+        handle.write("# generated by scripts/power/breakdown.py\n\n")
+        handle.write(f"Sign-off total {signoff['power_mw']:.3f} mW, instance sum {total * 1e3:.3f} mW, "
+                     f"class sum {class_total * 1e3:.3f} mW, deviation {deviation * 100:.4f}%\n\n")
+        write_table(handle, "Power by class (mW)",
+                    ["Class", "Cells", "Area um2", "Internal", "Switching", "Dynamic", "Leakage", "Total", "%"],
+                    lines, [30, 6, 9, 8, 9, 8, 7, 7, 5])
+
+        # Units
+        unit_sums = collections.defaultdict(lambda: collections.defaultdict(float))
+        for row in rows:
+            entry = unit_sums[row["unit"]]
+            entry["cells"] += 1
+            entry["area"] += row["area_um2"]
+            entry["total"] += row["total_w"]
+            for part, internal, switching, leakage in power_parts(row):
+                entry[part] += internal + switching + leakage
+        lines = []
+        for unit, label in UNIT_NAMES:
+            entry = unit_sums.get(unit)
+            if not entry:
+                continue
+            clock = entry["clock_tree"] + entry["clock_gate"] + entry["flop_clock"]
+            lines.append([label, int(entry["cells"]), f"{entry['area']:,.0f}", milliwatts(entry["sram"]),
+                          milliwatts(entry["flop_clock"]), milliwatts(entry["flop_data"]),
+                          milliwatts(entry["clock_tree"] + entry["clock_gate"]),
+                          milliwatts(entry["data_buffer"]), milliwatts(entry["logic"] + entry["physical"]),
+                          milliwatts(entry["total"]), milliwatts(clock)])
+        unknown = set(unit_sums) - {unit for unit, _ in UNIT_NAMES}
+        if unknown:
+            raise BreakdownError(f"units without a row: {sorted(unknown)}")
+        write_table(handle, "Power by unit (mW)",
+                    ["Unit", "Cells", "Area um2", "SRAM", "Flop clk", "Flop data", "Clk cells",
+                     "Buffers", "Logic", "Total", "Clock all"],
+                    lines, [29, 6, 9, 6, 8, 9, 9, 7, 6, 6, 9])
+        rules = collections.Counter((row["unit_rule"], row["class"]) for row in rows if row["unit_rule"] != "name")
+        lines = [[rule, name, count] for (rule, name), count in sorted(rules.items())]
+        write_table(handle, "Instances given a unit other than by name",
+                    ["Rule", "Class", "Cells"], lines, [16, 12, 6])
+
+        # Clock levels
+        level_sums = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0, collections.Counter()])
+        for row in rows:
+            if row["clock_level"] == "-":
+                continue
+            entry = level_sums[row["clock_level"]]
+            entry[0] += 1
+            entry[1] += row["area_um2"]
+            entry[2] += row["internal_w"]
+            entry[3] += row["switching_w"]
+            entry[4] += row["total_w"]
+            entry[5][row["cell"]] += 1
+        lines = []
+        for level, label, _ in CLOCK_LEVELS:
+            count, area, internal, switching, level_total, cells = level_sums.get(level, [0, 0, 0, 0, 0, {}])
+            lines.append([label, count, f"{area:,.0f}", milliwatts(internal), milliwatts(switching),
+                          milliwatts(level_total)])
+        network = [row for row in rows if row["clock_level"] != "-"]
+        lines.append(["Clock network", len(network), f"{sum(row['area_um2'] for row in network):,.0f}",
+                      milliwatts(sum(row["internal_w"] for row in network)),
+                      milliwatts(sum(row["switching_w"] for row in network)),
+                      milliwatts(sum(row["total_w"] for row in network))])
+        flops = [row for row in rows if row["class"] == "flop"]
+        lines.append(["Flop clock pins", len(flops), ".",
+                      milliwatts(sum(float(row["clock_pin_internal_w"]) for row in flops)), ".",
+                      milliwatts(sum(float(row["clock_pin_internal_w"]) for row in flops))])
+        write_table(handle, "Clock network by level (mW)",
+                    ["Level", "Cells", "Area um2", "Internal", "Switching", "Total"],
+                    lines, [36, 6, 9, 8, 9, 7])
+
+        # Reconciliation with the sign-off's groups
+        group = signoff["clock_group"]
+        in_group = collections.Counter()
+        group_power = collections.defaultdict(float)
+        for row in rows:
+            if row["instance"] in group:
+                in_group[row["class"]] += 1
+                group_power[row["class"]] += row["total_w"]
+        missing = group - {row["instance"] for row in rows}
+        if missing:
+            raise BreakdownError(f"{len(missing)} cells of the sign-off's clock group are not in the layout")
+        lines = [[name, in_group[name], milliwatts(group_power[name])] for name in sorted(in_group)]
+        lines.append(["sign-off clock_power_mw", sum(in_group.values()), f"{signoff['clock_power_mw']:.3f}"])
+        write_table(handle, "Sign-off clock group by class", ["Class", "Cells", "mW"], lines, [24, 6, 7])
+
+        # Gating and enables
+        lines = []
+        enable_rows = []
+        for unit, label in UNIT_NAMES:
+            unit_flops = [row for row in flops if row["unit"] == unit]
+            if not unit_flops:
+                continue
+            gated = [row for row in unit_flops if row["gate"] != "-"]
+            ungated = [row for row in unit_flops if row["gate"] == "-"]
+            enabled = [row for row in ungated if row["enable_kind"] == "enable"]
+            unmatched = [row for row in ungated if row["enable_kind"] == "enable_unmatched"]
+            shares = [row["enable_share"] for row in enabled]
+            mean = f"{sum(shares) / len(shares):.3f}" if shares else "."
+            lines.append([label, len(unit_flops), len(gated), f"{len(gated) / len(unit_flops) * 100:.1f}",
+                          len(ungated), len(enabled) + len(unmatched),
+                          f"{(len(enabled) + len(unmatched)) / len(ungated) * 100:.1f}" if ungated else ".",
+                          mean, len(unmatched), milliwatts(clock_pins(gated)), milliwatts(clock_pins(ungated))])
+            groups = collections.defaultdict(list)
+            for row in enabled:
+                base = FLOP_NAME.match(row["instance"]).group("base")
+                groups[(base, row["enable_number"])].append(row)
+            for (base, number), members in sorted(groups.items()):
+                enable_rows.append([label, base, len(members), members[0]["enable_clock"],
+                                    f"{members[0]['enable_share']:.4f}"])
+        gated_all = sum(1 for row in flops if row["gate"] != "-")
+        ungated_all = [row for row in flops if row["gate"] == "-"]
+        enabled_all = [row for row in ungated_all if row["enable_kind"].startswith("enable")]
+        shares = [row["enable_share"] for row in ungated_all if row["enable_share"] is not None]
+        lines.append(["Total", len(flops), gated_all, f"{gated_all / len(flops) * 100:.1f}", len(ungated_all),
+                      len(enabled_all), f"{len(enabled_all) / len(ungated_all) * 100:.1f}",
+                      f"{sum(shares) / len(shares):.3f}" if shares else ".",
+                      sum(1 for row in ungated_all if row["enable_kind"] == "enable_unmatched"),
+                      milliwatts(clock_pins([row for row in flops if row["gate"] != "-"])),
+                      milliwatts(clock_pins(ungated_all))])
+        write_table(handle, "Clock gating and load enables of the flops (clock pins in mW)",
+                    ["Unit", "Flops", "Gated", "Gated %", "Ungated", "Enable", "Enable %", "Loads", "Unmatched",
+                     "Pins gated", "Pins ungated"],
+                    lines, [29, 5, 5, 7, 7, 6, 8, 5, 9, 10, 12])
+        write_table(handle, "Load enables of the ungated registers",
+                    ["Unit", "Register", "Bits", "Clock", "Loads"], enable_rows, [29, 36, 4, 8, 6])
+    return deviation
+
+
+def read_signoff(signoff_dir):
+    report_path = os.path.join(signoff_dir, "report.json")
+    clocks_path = os.path.join(signoff_dir, "power", "clocks.log")
+    if not os.path.exists(report_path):
+        raise BreakdownError(f"can't read {report_path}")
+    figures = json.load(open(report_path))["figures"]
+    for key in ("power_mw", "clock_power_mw"):
+        if key not in figures:
+            raise BreakdownError(f"{report_path} has no figure {key}")
+    if not os.path.exists(clocks_path):
+        raise BreakdownError(f"can't read {clocks_path}")
+    group = set()
+    for line in open(clocks_path):
+        if line.startswith("GROUP clock "):
+            group.add(line.split(" ", 2)[2].strip())
+    if not group:
+        raise BreakdownError(f"{clocks_path} lists no clock group")
+    return {"power_mw": figures["power_mw"], "clock_power_mw": figures["clock_power_mw"], "clock_group": group}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Workload power tables of the routed block.")
+    parser.add_argument("--analysis", required=True)
+    parser.add_argument("--signoff", required=True)
+    parser.add_argument("--enables", required=True)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    try:
+        signoff = read_signoff(arguments.signoff)
+        rows = read_tsv(os.path.join(arguments.analysis, "cells.tsv"), "instance")
+        classify(rows)
+        attribute_units(rows, os.path.join(arguments.analysis, "pins.tsv"))
+        enable_table(rows, arguments.enables)
+        os.makedirs(arguments.out, exist_ok=True)
+        deviation = report(rows, signoff, arguments.out)
+        with open(os.path.join(arguments.out, "instances.tsv"), "w") as handle:
+            handle.write("# generated by scripts/power/breakdown.py\n")
+            handle.write("instance\tcell\tclass\tunit\tunit_rule\tclock_level\ttotal_w\tclock_pin_internal_w\n")
+            for row in rows:
+                handle.write("\t".join([row["instance"], row["cell"], row["class"], row["unit"], row["unit_rule"],
+                                        row["clock_level"], repr(row["total_w"]), row["clock_pin_internal_w"]]) + "\n")
+        if deviation > TOLERANCE:
+            raise BreakdownError(f"the classes add up to {deviation * 100:.3f}% off the sign-off's total")
+    except BreakdownError as error:
+        print(f"POWER ERROR: {error}")
+        sys.exit(1)
+    print(f"POWER PASS: {len(rows)} instances in {len(CLASSES)} classes, "
+          f"{deviation * 100:.4f}% from the sign-off's total")
+
+
+if __name__ == "__main__":
+    main()
