@@ -55,7 +55,9 @@ mutants 10, 26 and 92, and for mutant 91 on A0, are in
 sign-off's proof of it ran out of its 20 s, and Yosys's ``equiv_make``,
 ``equiv_simple -seq 2`` and ``equiv_induct -seq 2`` proved the planner equal
 to a copy with ``< 0`` changed to ``< 1`` (2,009 equivalence cells on A1,
-proved in 5 s). The same script with ``< 2`` failed, as it must.
+proved in 5 s). The same script with ``< 2`` failed, as it must. Both
+are now ``make clamp-proof`` and ``make clamp-proof-fault``, which ``make
+signoff`` runs.
 
 With the new tests the caught mutants fail as follows::
 

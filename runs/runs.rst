@@ -30,6 +30,9 @@ area without macros. A dot means that the stage was not reached.
    11   A1 design-in on run 5's layout   ECO reroute           .         .           .         .         0      .
    12   A1 on run 10's layout            GDS, sign-off PASS    +0.156    0.0         +0.074    0         0      728,177
    13   Release runs of A0 and A1        release sign-off      +0.156    0.0         +0.074    0         0      728,177
+   14   A1 mutant survivors answered     bench, mutants        .         .           .         .         .      .
+   15   Views at their corners' RC       hand-off views        .         .           .         .         .      .
+   16   Workload power breakdown         power analysis        .         .           .         .         .      .
    ===  ===============================  ====================  ========  ==========  ========  ========  =====  ==========
 
 Runs 8 and 9 give the sign-off's slack check alone, and their DRC count is
