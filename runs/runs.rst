@@ -33,6 +33,7 @@ area without macros. A dot means that the stage was not reached.
    14   A1 mutant survivors answered     bench, mutants        .         .           .         .         .      .
    15   Views at their corners' RC       hand-off views        .         .           .         .         .      .
    16   Workload power breakdown         power analysis        .         .           .         .         .      .
+   17   Release 1.0.1 of A0 and A1       release sign-off      +0.156    0.0         +0.074    0         0      728,177
    ===  ===============================  ====================  ========  ==========  ========  ========  =====  ==========
 
 Runs 8 and 9 give the sign-off's slack check alone, and their DRC count is
