@@ -47,6 +47,13 @@ foreach { cell count } $recipe {
 set tie_count [expr { ($tied_inputs + 7) / 8 + 1 }]
 set cluster_area [expr { $cluster_area + $tie_count * [master_area sg13g2_tielo] }]
 
+# Spare clock gate of B0, with a tie of its own on its enable
+set spare_gates [expr { [info exists ::env(SCHED_SPARE_GATES)] && $::env(SCHED_SPARE_GATES) == 1 }]
+set gate_cell sg13g2_slgcp_1
+if { $spare_gates } {
+  set cluster_area [expr { $cluster_area + [master_area $gate_cell] + [master_area sg13g2_tielo] }]
+}
+
 set cell_area 0.0
 set cells {}
 set flops {}
@@ -336,7 +343,15 @@ proc new_net { name } {
 }
 
 set scan_enable [$block findNet scan_en]
+if { $spare_gates } {
+  set scan_mode_port [$block findBTerm scan_mode]
+  if { $scan_mode_port == "NULL" || [$scan_mode_port getNet] == "NULL" } {
+    utl::error FLW 52 "Port scan_mode has no net for the spare clock gates."
+  }
+  set scan_mode [$scan_mode_port getNet]
+}
 set cluster 0
+set gated_flops 0
 set domains [dict create]
 foreach site $sites {
   lassign $site cx cy
@@ -357,6 +372,25 @@ foreach site $sites {
   set low_loads 8
   set low_count 0
 
+  # The gate's enable has a tie and net of its own, so that an ECO can
+  # rewire it in metal without touching the other spare inputs.
+  set flop_clock $clock_net
+  set gate_members {}
+  if { $spare_gates } {
+    set gate [odb::dbInst_create $block [$db findMaster $gate_cell] \
+      ${prefix}_[string range $gate_cell 7 end]_0]
+    set gate_tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${prefix}_tielo_gate]
+    set gate_enable [new_net ${prefix}_gate_enable]
+    [$gate_tie findITerm L_LO] connect $gate_enable
+    [$gate findITerm GATE] connect $gate_enable
+    [$gate findITerm SCE] connect $scan_mode
+    [$gate findITerm CLK] connect $clock_net
+    set flop_clock [new_net ${prefix}_gated_clock]
+    [$gate findITerm GCLK] connect $flop_clock
+    lappend tie_nets $gate_enable
+    set gate_members [list $gate_tie $gate]
+  }
+
   foreach { cell count } $recipe {
     set master [$db findMaster $cell]
     for { set copy 0 } { $copy < $count } { incr copy } {
@@ -367,7 +401,10 @@ foreach site $sites {
           continue
         }
         switch [[$iterm getMTerm] getName] {
-          CLK { $iterm connect $clock_net }
+          CLK {
+            $iterm connect $flop_clock
+            incr gated_flops $spare_gates
+          }
           SCE { $iterm connect $scan_enable }
           RESET_B { $iterm connect $high_net }
           SCD {}
@@ -389,6 +426,7 @@ foreach site $sites {
       }
     }
   }
+  set members [concat $members $gate_members]
   foreach net $tie_nets {
     $net setDoNotTouch 1
   }
@@ -412,7 +450,7 @@ foreach site $sites {
     }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    if { ![is_scan_flop $inst] } {
+    if { ![is_scan_flop $inst] && [$inst findITerm GCLK] == "NULL" } {
       $inst setDoNotTouch 1
     }
     incr x [[$inst getMaster] getWidth]
@@ -425,4 +463,7 @@ puts [format "Spare clusters: %d (%d for %.0f%% of %.0f um2, %.1f um2 each)" \
 puts [format "  farthest cell from a cluster site: under %.1f um" [expr { $far_distance / $dbu }]]
 foreach { clock count } $domains {
   puts "  clusters on $clock: $count"
+}
+if { $spare_gates } {
+  puts "  spare flops behind a spare clock gate of their own domain: $gated_flops"
 }

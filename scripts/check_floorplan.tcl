@@ -16,8 +16,12 @@ foreach name {CHECK_FLOORPLAN_DEF CHECK_PLACED_DEF CHECK_CONFIG CHECK_LEFS} {
     exit 1
   }
 }
+set reference_def ""
+if { [info exists ::env(CHECK_REFERENCE_DEF)] } {
+  set reference_def $::env(CHECK_REFERENCE_DEF)
+}
 foreach file [concat $::env(CHECK_FLOORPLAN_DEF) $::env(CHECK_PLACED_DEF) $::env(CHECK_CONFIG) \
-                $::env(CHECK_LEFS)] {
+                $::env(CHECK_LEFS) $reference_def] {
   if { ![file readable $file] } {
     puts "FAIL  setup                  $file cannot be read"
     exit 1
@@ -58,15 +62,25 @@ set pin_edges {
   rst_core_n  south
 }
 
-# Settings from the flow configuration
-set settings [dict create]
-set config [open $::env(CHECK_CONFIG)]
-foreach line [split [read $config] \n] {
-  if { [regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value] } {
-    dict set settings $key $value
+# Settings from the flow configuration. An included file is taken
+# from the folder of the file that includes it, and later lines win.
+proc read_settings { file depth } {
+  if { $depth > 4 || ![file readable $file] } {
+    verdict 0 settings "$file cannot be read"
+    return
   }
+  set config [open $file]
+  foreach line [split [read $config] \n] {
+    if { [regexp {^\s*-?include\s+.*?([^/)\s]+)\s*$} $line -> included] } {
+      read_settings [file join [file dirname $file] $included] [expr { $depth + 1 }]
+    } elseif { [regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value] } {
+      dict set ::settings $key $value
+    }
+  }
+  close $config
 }
-close $config
+set settings [dict create]
+read_settings $::env(CHECK_CONFIG) 0
 
 proc setting { name } {
   if { ![dict exists $::settings $name] } {
@@ -200,6 +214,96 @@ verdict [expr { [llength $io_layers] > 0 && $outside == {} }] pin-layer-settings
   "pin layers $io_layers"
 set target_util [expr { 100.0 * [setting SCHED_UTILIZATION] }]
 set spare_share [setting SCHED_SPARE_SHARE]
+set spare_gates [expr { [dict exists $settings SCHED_SPARE_GATES] && [dict get $settings SCHED_SPARE_GATES] == 1 }]
+if { $spare_gates } {
+  lappend spare_recipe sg13g2_slgcp_1 1
+}
+
+# ------------------------------------------------------------------
+# Reference layout
+# ------------------------------------------------------------------
+# A revision that keeps a released floorplan is compared with that
+# layout object by object, in database units.
+proc box_text { box } {
+  return [format "%d %d %d %d" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc floorplan_objects { } {
+  set outline [list "die [box_text [$::block getDieArea]]" "core [box_text [$::block getCoreArea]]" \
+    "rows [llength [$::block getRows]]"]
+  set macros {}
+  foreach inst [$::block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend macros "[$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+  }
+  set pins {}
+  foreach bterm [$::block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pins "[$bterm getName] [[$box getTechLayer] getName] [box_text $box]"
+      }
+    }
+  }
+  set grid {}
+  foreach net [$::block getNets] {
+    if { ![$net isSpecial] } {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if { [$sbox isVia] } {
+          set via [$sbox getTechVia]
+          if { $via == "NULL" } {
+            set via [$sbox getBlockVia]
+          }
+          set layer "via [$via getName]"
+        } else {
+          set layer [[$sbox getTechLayer] getName]
+        }
+        lappend grid "[$net getName] $layer [box_text $sbox]"
+      }
+    }
+  }
+  set keepouts {}
+  foreach blockage [$::block getBlockages] {
+    lappend keepouts "[expr { [$blockage isSoft] ? "soft" : "hard" }] [box_text [$blockage getBBox]]"
+  }
+  return [dict create outline $outline macros $macros pins $pins grid $grid keep-outs $keepouts]
+}
+
+proc compare_objects { kind reference actual } {
+  array set wanted {}
+  foreach item $reference {
+    incr wanted($item)
+  }
+  set extra {}
+  foreach item $actual {
+    if { [info exists wanted($item)] && $wanted($item) > 0 } {
+      incr wanted($item) -1
+    } else {
+      lappend extra $item
+    }
+  }
+  set missing {}
+  foreach item [array names wanted] {
+    if { $wanted($item) > 0 } {
+      lappend missing $item
+    }
+  }
+  set ok [expr { [llength $reference] > 0 && $missing == {} && $extra == {} }]
+  set detail "[llength $actual] against [llength $reference] of the reference"
+  if { !$ok } {
+    append detail ", [llength $missing] missing [lrange [lsort $missing] 0 1],\
+      [llength $extra] not in the reference [lrange [lsort $extra] 0 1]"
+  }
+  verdict $ok reference-$kind $detail
+}
+
+if { $reference_def != "" } {
+  load_def $reference_def
+  set reference_objects [floorplan_objects]
+}
 
 # ------------------------------------------------------------------
 # Utilization at the floorplan
@@ -208,9 +312,17 @@ load_def $::env(CHECK_FLOORPLAN_DEF)
 set floorplan_area [cell_area [std_cells]]
 set floorplan_free [free_area]
 set floorplan_util [expr { 100.0 * $floorplan_area * (1.0 + $spare_share) / $floorplan_free }]
-verdict [expr { abs($floorplan_util - $target_util) <= $util_tolerance }] utilization \
-  [format "%.2f %% with spares (cells %.0f um2, free %.0f um2), target %.1f +- %.1f %%" \
-    $floorplan_util $floorplan_area $floorplan_free $target_util $util_tolerance]
+if { $reference_def == "" } {
+  verdict [expr { abs($floorplan_util - $target_util) <= $util_tolerance }] utilization \
+    [format "%.2f %% with spares (cells %.0f um2, free %.0f um2), target %.1f +- %.1f %%" \
+      $floorplan_util $floorplan_area $floorplan_free $target_util $util_tolerance]
+} else {
+  # In the reference's outline the figure is the revision's own, and
+  # only a fuller core than the reference's target is refused.
+  verdict [expr { $floorplan_util <= $target_util + $util_tolerance }] utilization \
+    [format "%.2f %% with spares (cells %.0f um2, free %.0f um2) in the reference outline, at most %.1f %%" \
+      $floorplan_util $floorplan_area $floorplan_free [expr { $target_util + $util_tolerance }]]
+}
 
 # ------------------------------------------------------------------
 # Placed design
@@ -227,6 +339,13 @@ verdict [expr { $unplaced == 0 && [llength $cells] > 0 }] placed \
   "[llength $cells] cells, $unplaced not placed"
 puts [format "INFO  %-22s %.2f %% of the free core" placed-utilization \
   [expr { 100.0 * [cell_area $cells] / [free_area] }]]
+
+if { $reference_def != "" } {
+  set placed_objects [floorplan_objects]
+  foreach kind {outline pins macros grid keep-outs} {
+    compare_objects $kind [dict get $reference_objects $kind] [dict get $placed_objects $kind]
+  }
+}
 
 # macros
 set macros {}
@@ -604,6 +723,112 @@ verdict [expr { $problems == {} }] scan-chains \
 verdict [expr { $longest < $max_chain }] scan-length "longest $longest, limit under $max_chain"
 verdict [expr { [dict size $stitched] == $scan_flops }] scan-coverage \
   "[dict size $stitched] of $scan_flops scan flops in chains"
+
+# ------------------------------------------------------------------
+# Spare clock gates
+# ------------------------------------------------------------------
+# Every spare flop sits behind its own cluster's gate, whose enable is
+# a tie low with no other load and whose test input is scan_mode.
+proc source_of { net } {
+  for { set depth 0 } { $depth < 8 && $net != "NULL" } { incr depth } {
+    lassign [net_driver $net] kind driver
+    if { $kind != "pin" } {
+      return [list $kind $driver]
+    }
+    set inst [$driver getInst]
+    if { [string match *buf* [[$inst getMaster] getName]] && [single_input $inst] != "" } {
+      set net [[single_input $inst] getNet]
+    } else {
+      return [list pin $driver]
+    }
+  }
+  return {}
+}
+
+proc clock_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm X]
+    if { [string match *buf* [[$inst getMaster] getName]] && $output != "NULL" && [$output getNet] != "NULL" } {
+      set loads [concat $loads [clock_loads [$output getNet]]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+if { $spare_gates } {
+  set faults {}
+  set spare_flops 0
+  set gated 0
+  dict for { cluster members } $clusters {
+    set gates {}
+    foreach inst $members {
+      if { [$inst findITerm GCLK] != "NULL" } {
+        lappend gates $inst
+      }
+    }
+    if { [llength $gates] != 1 } {
+      lappend faults "$cluster has [llength $gates] clock gates"
+      continue
+    }
+    set gate [lindex $gates 0]
+    set name [$gate getName]
+
+    set enable [[$gate findITerm GATE] getNet]
+    if { $enable == "NULL" } {
+      lappend faults "$name GATE open"
+    } else {
+      lassign [net_driver $enable] kind driver
+      set others [expr { [llength [$enable getITerms]] + [llength [$enable getBTerms]] - 2 }]
+      if { $kind != "pin" || ![string match *tielo* [[[$driver getInst] getMaster] getName]] } {
+        lappend faults "$name GATE not on a tie low"
+      } elseif { $others > 0 } {
+        lappend faults "$name GATE shares its tie with $others other pins"
+      }
+    }
+
+    set test_net [[$gate findITerm SCE] getNet]
+    if { $test_net == "NULL" || [source_of $test_net] != {port scan_mode} } {
+      lappend faults "$name SCE not on scan_mode"
+    }
+    set domain [clock_of $gate]
+    if { $domain != "clk_core" && $domain != "clk_apb" } {
+      lappend faults "$name clocked from '$domain'"
+    }
+
+    set flop_pins {}
+    foreach inst $members {
+      if { ![is_scan_flop $inst] } {
+        continue
+      }
+      incr spare_flops
+      set clock_pin [$inst findITerm CLK]
+      lappend flop_pins $clock_pin
+      lassign [source_of [$clock_pin getNet]] kind driver
+      if { $kind == "pin" && [$driver getInst] == $gate } {
+        incr gated
+      } else {
+        lappend faults "[$inst getName] not behind $name"
+      }
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if { $gated_net != "NULL" } {
+      foreach iterm [clock_loads $gated_net] {
+        if { [lsearch -exact $flop_pins $iterm] < 0 } {
+          lappend faults "$name also clocks [[$iterm getInst] getName]"
+        }
+      }
+    }
+  }
+  verdict [expr { $faults == {} && $gated > 0 }] spare-gates \
+    "$gated of $spare_flops spare flops behind their own cluster's gate [lrange $faults 0 2]"
+}
 
 puts [expr { $failures == 0 ? "floorplan check passed" : "floorplan check failed: $failures" }]
 exit [expr { $failures == 0 ? 0 : 1 }]
