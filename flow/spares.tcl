@@ -47,11 +47,11 @@ foreach { cell count } $recipe {
 set tie_count [expr { ($tied_inputs + 7) / 8 + 1 }]
 set cluster_area [expr { $cluster_area + $tie_count * [master_area sg13g2_tielo] }]
 
-# Spare clock gate of B0, with a tie of its own on its enable
+# Spare clock gate of B0
 set spare_gates [expr { [info exists ::env(SCHED_SPARE_GATES)] && $::env(SCHED_SPARE_GATES) == 1 }]
 set gate_cell sg13g2_slgcp_1
 if { $spare_gates } {
-  set cluster_area [expr { $cluster_area + [master_area $gate_cell] + [master_area sg13g2_tielo] }]
+  set cluster_area [expr { $cluster_area + [master_area $gate_cell] }]
 }
 
 set cell_area 0.0
@@ -372,23 +372,22 @@ foreach site $sites {
   set low_loads 8
   set low_count 0
 
-  # The gate's enable has a tie and net of its own, so that an ECO can
-  # rewire it in metal without touching the other spare inputs.
+  # The gate's enable is scan_en, low in operation, rather than a tie.
+  # The sign-off's timer passes no clock through a gate whose enable is
+  # a constant, whatever its test input, so a tied gate would leave its
+  # flops unclocked in both modes. An ECO moves the enable in metal to
+  # the cluster's tie high or to logic of its own.
   set flop_clock $clock_net
   set gate_members {}
   if { $spare_gates } {
     set gate [odb::dbInst_create $block [$db findMaster $gate_cell] \
       ${prefix}_[string range $gate_cell 7 end]_0]
-    set gate_tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${prefix}_tielo_gate]
-    set gate_enable [new_net ${prefix}_gate_enable]
-    [$gate_tie findITerm L_LO] connect $gate_enable
-    [$gate findITerm GATE] connect $gate_enable
+    [$gate findITerm GATE] connect $scan_enable
     [$gate findITerm SCE] connect $scan_mode
     [$gate findITerm CLK] connect $clock_net
     set flop_clock [new_net ${prefix}_gated_clock]
     [$gate findITerm GCLK] connect $flop_clock
-    lappend tie_nets $gate_enable
-    set gate_members [list $gate_tie $gate]
+    set gate_members [list $gate]
   }
 
   foreach { cell count } $recipe {

@@ -76,20 +76,20 @@ b0-check-floorplan: b0-place
 	scripts/check_floorplan.sh $(B0_RESULTS)/2_floorplan.def $(B0_BUILD)/place/$(DESIGN).def \
 	    $(B0_FLOW_CONFIG) $(B0_REFERENCE_DEF)
 
-# One spare gate's enable moved onto its cluster's shared tie net in a
+# One spare gate's enable moved onto its cluster's tie low in a
 # copy of the placed DEF, which the spare gate rule must catch
 B0_FLOORPLAN_FAULT := $(B0_CHECK_DIR)/floorplan_fault
 
 b0-check-floorplan-fault: b0-place
 	rm -rf $(B0_FLOORPLAN_FAULT) && mkdir -p $(B0_FLOORPLAN_FAULT)
 	test -s $(B0_REFERENCE_DEF)
-	python3 tests/cases/spare_gate_bad/share_tie.py $(B0_BUILD)/place/$(DESIGN).def \
+	python3 tests/cases/spare_gate_bad/tie_gate.py $(B0_BUILD)/place/$(DESIGN).def \
 	    $(B0_FLOORPLAN_FAULT)/$(DESIGN).def
 	if scripts/check_floorplan.sh $(B0_RESULTS)/2_floorplan.def $(B0_FLOORPLAN_FAULT)/$(DESIGN).def \
 	    $(B0_FLOW_CONFIG) $(B0_REFERENCE_DEF) > $(B0_FLOORPLAN_FAULT)/check.log; then \
-	    cat $(B0_FLOORPLAN_FAULT)/check.log; echo 'the floorplan check passed a shared spare gate tie'; exit 1; fi
+	    cat $(B0_FLOORPLAN_FAULT)/check.log; echo 'the floorplan check passed a spare gate enable tied low'; exit 1; fi
 	grep '^FAIL  spare-gates' $(B0_FLOORPLAN_FAULT)/check.log
-	echo 'the floorplan check caught the shared spare gate tie'
+	echo 'the floorplan check caught the spare gate enable tied low'
 
 # ====================================================================
 # Scan shift

@@ -641,7 +641,7 @@ proc scan_loads { net } {
 
 proc data_source { inst } {
   set net [[$inst findITerm D] getNet]
-  for { set depth 0 } { $depth < 8 && $net != "NULL" } { incr depth } {
+  for { set depth 0 } { $depth < 100 && $net != "NULL" } { incr depth } {
     lassign [net_driver $net] kind driver
     if { $kind != "pin" } {
       return ""
@@ -728,9 +728,9 @@ verdict [expr { [dict size $stitched] == $scan_flops }] scan-coverage \
 # Spare clock gates
 # ------------------------------------------------------------------
 # Every spare flop sits behind its own cluster's gate, whose enable is
-# a tie low with no other load and whose test input is scan_mode.
+# scan_en and whose test input is scan_mode.
 proc source_of { net } {
-  for { set depth 0 } { $depth < 8 && $net != "NULL" } { incr depth } {
+  for { set depth 0 } { $depth < 100 && $net != "NULL" } { incr depth } {
     lassign [net_driver $net] kind driver
     if { $kind != "pin" } {
       return [list $kind $driver]
@@ -781,16 +781,8 @@ if { $spare_gates } {
     set name [$gate getName]
 
     set enable [[$gate findITerm GATE] getNet]
-    if { $enable == "NULL" } {
-      lappend faults "$name GATE open"
-    } else {
-      lassign [net_driver $enable] kind driver
-      set others [expr { [llength [$enable getITerms]] + [llength [$enable getBTerms]] - 2 }]
-      if { $kind != "pin" || ![string match *tielo* [[[$driver getInst] getMaster] getName]] } {
-        lappend faults "$name GATE not on a tie low"
-      } elseif { $others > 0 } {
-        lappend faults "$name GATE shares its tie with $others other pins"
-      }
+    if { $enable == "NULL" || [source_of $enable] != {port scan_en} } {
+      lappend faults "$name GATE not on scan_en"
     }
 
     set test_net [[$gate findITerm SCE] getNet]
