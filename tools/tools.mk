@@ -29,9 +29,13 @@ endef
 # laypnr's tree builder spends skew on timing unless -max_skew bounds
 # it. At 0.15 ns it spread each gated branch by 0.09 to 0.11 ns on
 # purpose. flow/cts_pre.tcl adds CTS_TREE_LIMITS to the tree's options.
-# A revision's make fragment may give its own CTS_MAX_SKEW.
+# A revision's make fragment may give its own CTS_MAX_SKEW, and a slew
+# aim at the registers in CTS_MAX_SLEW, which -max_slew takes only here.
+# Unset, the tool keeps its own aim of 84 ps.
 CTS_MAX_SKEW ?= 0.03
-LAYOUT_TOOLS  = OPENROAD_EXE=$(LAYOUT_EXE) CTS_TREE_LIMITS='-max_skew $(CTS_MAX_SKEW)'
+CTS_MAX_SLEW ?=
+LAYOUT_TOOLS  = OPENROAD_EXE=$(LAYOUT_EXE) \
+    CTS_TREE_LIMITS='-max_skew $(CTS_MAX_SKEW)$(if $(CTS_MAX_SLEW), -max_slew $(CTS_MAX_SLEW))'
 
 # The layout database is read only by the layout tool, so the placed
 # design leaves it as DEF and Verilog.
