@@ -69,6 +69,64 @@ proc add_buffer { name cell loads location } {
   return [list $inst [[$inst findITerm X] getNet]]
 }
 
+# Register and macro clock pins below a root, and the buffers, inverters
+# and gates on the way
+proc clock_network { root } {
+  set sinks {}
+  set cells {}
+  set pending [list $root]
+  while { [llength $pending] > 0 } {
+    set driver [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set output [$driver findITerm GCLK]
+    if { $output == "NULL" } {
+      set output [$driver findITerm X]
+    }
+    if { $output == "NULL" } {
+      set output [$driver findITerm Y]
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      set load [$iterm getInst]
+      if { $load == $driver || ![$iterm isInputSignal] } {
+        continue
+      }
+      set master [$load getMaster]
+      if { [$master isBlock] } {
+        lappend sinks $iterm
+        continue
+      }
+      set cell [lindex [get_lib_cells [$master getName]] 0]
+      if { [$load findITerm GCLK] != "NULL" || [get_property $cell is_buffer]
+           || [get_property $cell is_inverter] } {
+        lappend pending $load
+        lappend cells $load
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $sinks $cells]
+}
+
+
+proc arrival { iterm } {
+  set time [get_property [get_pins [$iterm getName]] arrival_max_rise]
+  if { [string is double -strict $time] && abs($time) < 1e6 } {
+    return $time
+  }
+  return ""
+}
+
+proc input_loads { net } {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr count
+    }
+  }
+  return $count
+}
+
 # ------------------------------------------------------------------
 # Bank column and slice channels
 # ------------------------------------------------------------------
@@ -129,19 +187,54 @@ set east_width [expr { [microns [$core_box xMax]] - $column_east }]
 # first inverter of its tree with 0.3 ns edges, so it gets a buffer of
 # its own beside it. The gated trees are built first, so that the taps
 # above them see the time that each branch takes.
+#
+# A gate with SCHED_LEAF_GATE_LOADS clock pins or fewer below it (the
+# spare gates of B0, with two flops each) hangs in its tap's tree like
+# a register and gets neither a buffer nor a chain of its own.
+set leaf_gate_loads 0
+if { [info exists ::env(SCHED_LEAF_GATE_LOADS)] } {
+  set leaf_gate_loads $::env(SCHED_LEAF_GATE_LOADS)
+}
+
+proc gate_loads { inst } {
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { [$iterm getInst] != $inst && [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc is_leaf_gate { inst limit } {
+  set output [$inst findITerm GCLK]
+  if { $output == "NULL" || [$output getNet] == "NULL" } {
+    return 0
+  }
+  return [expr { [llength [gate_loads $inst]] <= $limit }]
+}
+
 set registers {}
 foreach iterm [$core_net getITerms] {
   set inst [$iterm getInst]
-  if { ![[$inst getMaster] isBlock] && [$inst findITerm GCLK] == "NULL" } {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  if { [$inst findITerm GCLK] == "NULL" || [is_leaf_gate $inst $leaf_gate_loads] } {
     lappend registers $iterm
   }
 }
 
+# Gates of the APB clock stay in its tree.
 set gated_nets {}
 set gate_pins {}
+set branch_gates [dict create]
 foreach inst [$block getInsts] {
   set gated_clock [$inst findITerm GCLK]
   if { $gated_clock == "NULL" || [$gated_clock getNet] == "NULL" } {
+    continue
+  }
+  if { [[$inst findITerm CLK] getNet] != $core_net || [is_leaf_gate $inst $leaf_gate_loads] } {
     continue
   }
   set loads {}
@@ -155,9 +248,25 @@ foreach inst [$block getInsts] {
   lassign [add_buffer clock_gated $gate_cell $loads [list $x $y]] gate_buffer gated_net
   lappend gated_nets [$gated_net getName]
   lappend gate_pins [$inst findITerm CLK]
+  dict set branch_gates [$inst getName] 1
 }
 detailed_placement
 clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated_nets
+
+# The tap trees are built through the gates, and on A0 that call
+# resized 586 of the 605 gated leaves to 16x inverters. With
+# SCHED_KEEP_GATED_TREES the gated trees are held as built.
+if { [info exists ::env(SCHED_KEEP_GATED_TREES)] && $::env(SCHED_KEEP_GATED_TREES) == 1 } {
+  set gated_cells {}
+  foreach net_name $gated_nets {
+    set buffer [[[$block findNet $net_name] getFirstOutput] getInst]
+    foreach inst [concat [list $buffer] [lindex [clock_network $buffer] 1]] {
+      lappend gated_cells [get_cells [$inst getName]]
+    }
+  }
+  set_dont_touch $gated_cells
+  puts "Gated tree cells kept: [llength $gated_cells]"
+}
 
 # ------------------------------------------------------------------
 # Taps
@@ -216,6 +325,13 @@ proc nearest_row { row_y y } {
   return $best
 }
 
+# Up to eight gates a site are driven by the tap alone. B0's gate
+# count needs more, which the tree builder then drives from the tap.
+set gate_tap_limit 8
+if { [info exists ::env(SCHED_GATE_TAP_LIMIT)] } {
+  set gate_tap_limit $::env(SCHED_GATE_TAP_LIMIT)
+}
+
 set tree_nets {}
 set row_loads [dict create]
 set gate_taps [dict create]
@@ -224,7 +340,7 @@ foreach {kind pins cell_name} [list registers $registers clock_tap gates $gate_p
   set members [site_members $centers $pins]
   set centers [site_centers $members $channels]
   dict for {site loads} $members {
-    if { $kind == "gates" && [llength $loads] > 8 } {
+    if { $kind == "gates" && [llength $loads] > $gate_tap_limit } {
       utl::error FLW 82 "Gate tap $site has [llength $loads] gates, over the fanout limit."
     }
     set location [dict get $centers $site]
@@ -325,49 +441,20 @@ clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $tree_nets
 # their inputs need most of a nanosecond of hold.
 set sram_lead 0.5
 
-# Register and macro clock pins below a root, and the buffers, inverters
-# and gates on the way
-proc clock_network { root } {
-  set sinks {}
-  set cells {}
-  set pending [list $root]
-  while { [llength $pending] > 0 } {
-    set driver [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set output [$driver findITerm GCLK]
-    if { $output == "NULL" } {
-      set output [$driver findITerm X]
-    }
-    if { $output == "NULL" } {
-      set output [$driver findITerm Y]
-    }
-    foreach iterm [[$output getNet] getITerms] {
-      set load [$iterm getInst]
-      if { $load == $driver || ![$iterm isInputSignal] } {
-        continue
-      }
-      set master [$load getMaster]
-      if { [$master isBlock] } {
-        lappend sinks $iterm
-        continue
-      }
-      set cell [lindex [get_lib_cells [$master getName]] 0]
-      if { [$load findITerm GCLK] != "NULL" || [get_property $cell is_buffer]
-           || [get_property $cell is_inverter] } {
-        lappend pending $load
-        lappend cells $load
-      } else {
-        lappend sinks $iterm
-      }
+# Branches are aligned on the middle of their own spread, which keeps
+# the widest branch inside the others' window. Pins without a clock are
+# left out.
+proc middle_arrival { iterms } {
+  set times {}
+  foreach iterm $iterms {
+    set time [get_property [get_pins [$iterm getName]] arrival_max_rise]
+    if { [string is double -strict $time] && abs($time) < 1e6 } {
+      lappend times $time
     }
   }
-  return [list $sinks $cells]
-}
-
-# Branches are aligned on the middle of their own spread, which keeps
-# the widest branch inside the others' window.
-proc middle_arrival { iterms } {
-  set times [lmap iterm $iterms { get_property [get_pins [$iterm getName]] arrival_max_rise }]
+  if { [llength $times] == 0 } {
+    return ""
+  }
   return [expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 }]
 }
 
@@ -376,7 +463,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [string match clock_tap_* $name] } {
     lappend roots [list $inst [$inst findITerm A] [lindex [clock_network $inst] 0] 0.0]
-  } elseif { [$inst findITerm GCLK] != "NULL" } {
+  } elseif { [dict exists $branch_gates $name] } {
     lappend roots [list $inst [$inst findITerm CLK] [lindex [clock_network $inst] 0] 0.0]
   } elseif { [string match clock_sram_* $name] } {
     lappend roots [list $inst [$inst findITerm A] [lindex [clock_network $inst] 0] $sram_lead]
@@ -403,6 +490,117 @@ proc report_balance { label roots arrivals target } {
 # branch gets a chain that can be trimmed. Three rounds add whole
 # stages, rounded down so that hardly any branch passes the target.
 set arrivals [branch_arrivals $roots]
+set clocked_roots {}
+set clocked_arrivals {}
+foreach root $roots arrival $arrivals {
+  if { $arrival == "" } {
+    puts "Balance: [[lindex $root 0] getName] clocks no register in this mode, so it gets no chain"
+    continue
+  }
+  lappend clocked_roots $root
+  lappend clocked_arrivals $arrival
+}
+set roots $clocked_roots
+set arrivals $clocked_arrivals
+
+# Chains can only delay a branch. With SCHED_ADVANCE_GATES a gated
+# branch that arrives after every register tap and SRAM driver is moved
+# up its gate tap's tree, to the net of the same polarity that brings it
+# nearest the latest of those. On B0 the gates whose registers spread
+# over up to 900 um arrived 0.6 ns after the rest, and the chains that
+# the others then needed took the flops past 2.5 ns. The latest branches
+# go first, because a net takes eight loads at most, and a second pass
+# sees the loads that the first one added. Tree cells left without a
+# load are removed.
+proc advance_gate { input arrival aim } {
+  set lead [expr { $arrival - [arrival $input] }]
+  set net [$input getNet]
+  set parity 0
+  set best_net ""
+  set best_time $arrival
+  set earliest_net ""
+  set earliest_time $arrival
+  while { [$net getFirstOutput] != "NULL" } {
+    set driver [[$net getFirstOutput] getInst]
+    if { [string match clock_gates_* [$driver getName]] || [$driver findITerm A] == "NULL" } {
+      break
+    }
+    set cell [lindex [get_lib_cells [[$driver getMaster] getName]] 0]
+    if { [get_property $cell is_inverter] } {
+      set parity [expr { 1 - $parity }]
+    } elseif { ![get_property $cell is_buffer] } {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    if { $parity != 0 || [input_loads $net] >= 8 } {
+      continue
+    }
+    set time [expr { [arrival [$net getFirstOutput]] + $lead }]
+    if { $time < $earliest_time } {
+      set earliest_net $net
+      set earliest_time $time
+    }
+    if { $time <= $aim && ($best_net == "" || $time > $best_time) } {
+      set best_net $net
+      set best_time $time
+    }
+  }
+  if { $best_net == "" } {
+    set best_net $earliest_net
+    set best_time $earliest_time
+  }
+  if { $best_net == "" || $best_time > $arrival - 0.02 } {
+    return ""
+  }
+
+  set old_net [$input getNet]
+  $input disconnect
+  $input connect $best_net
+  while { [input_loads $old_net] == 0 } {
+    set driver [[$old_net getFirstOutput] getInst]
+    if { [string match clock_gates_* [$driver getName]] } {
+      break
+    }
+    set next_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    incr ::removed_cells
+    set old_net $next_net
+  }
+  return [list $best_net $best_time]
+}
+
+if { [info exists ::env(SCHED_ADVANCE_GATES)] && $::env(SCHED_ADVANCE_GATES) == 1 } {
+  set aim 0.0
+  foreach root $roots arrival $arrivals {
+    if { ![dict exists $branch_gates [[lindex $root 0] getName]] } {
+      set aim [expr { max($aim, $arrival + [lindex $root 3]) }]
+    }
+  }
+
+  set advanced 0
+  set ::removed_cells 0
+  for { set pass 1 } { $pass <= 2 } { incr pass } {
+    set late {}
+    foreach root $roots arrival $arrivals {
+      if { [dict exists $branch_gates [[lindex $root 0] getName]] && $arrival > $aim + $delay_time / 2 } {
+        lappend late [list [lindex $root 0] [lindex $root 1] $arrival]
+      }
+    }
+    foreach entry [lsort -real -decreasing -index 2 $late] {
+      lassign $entry inst input arrival
+      set result [advance_gate $input $arrival [expr { $aim + $delay_time / 2 }]]
+      if { $result != "" } {
+        incr advanced
+        puts [format "Advance %-44s from %6.3f to %6.3f ns on %s" [$inst getName] $arrival \
+          [lindex $result 1] [[lindex $result 0] getName]]
+      }
+    }
+    set arrivals [branch_arrivals $roots]
+  }
+  puts [format "Advance: %d moves of gated branches against %.3f ns, %d tree cells removed" \
+    $advanced $aim $::removed_cells]
+}
 set target 0.0
 foreach root $roots arrival $arrivals {
   if { [lindex $root 3] == 0.0 } {
@@ -450,6 +648,127 @@ foreach root $roots arrival $arrivals slow_arrival [branch_arrivals $roots] {
   set count [expr { min([llength $delays], max(0, round(($target - $lead - $arrival) / $step))) }]
   foreach delay [lrange $delays $count end] {
     $delay swapMaster $fast_master
+  }
+}
+
+# Short chains trim only a few tens of picoseconds, so branches could
+# stay up to a stage early. With SCHED_BALANCE_DRIVERS each branch's
+# first buffer (its tap or gate buffer) then takes a size from that
+# list. A smaller buffer makes its branch later, a larger one earlier,
+# except behind a weak gate, which a large buffer slows.
+if { [info exists ::env(SCHED_BALANCE_DRIVERS)] } {
+  set drivers {}
+  foreach root $roots {
+    set inst [lindex $root 0]
+    set driver ""
+    if { [string match clock_tap_* [$inst getName]] } {
+      set driver $inst
+    } elseif { [dict exists $branch_gates [$inst getName]] } {
+      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if { [string match clock_gated* [[$iterm getInst] getName]] } {
+          set driver [$iterm getInst]
+        }
+      }
+    }
+    lappend drivers $driver
+  }
+
+  # Gate buffers held since the gated trees were built are released for
+  # the swap and held again after it.
+  set held [lmap driver $drivers { expr { $driver != "" && [$driver isDoNotTouch] } }]
+  foreach driver $drivers hold $held {
+    if { $hold } {
+      $driver setDoNotTouch 0
+    }
+  }
+
+  set choices [lmap root $roots { list }]
+  foreach size $::env(SCHED_BALANCE_DRIVERS) {
+    set master [[ord::get_db] findMaster $size]
+    foreach driver $drivers {
+      if { $driver != "" } {
+        $driver swapMaster $master
+      }
+    }
+    set choices [lmap choice $choices arrival [branch_arrivals $roots] { lappend choice [list $master $arrival] }]
+  }
+
+  # Each branch takes the size whose arrival, measured with every driver
+  # at that size, lies nearest a common aim. The aim is chosen within
+  # a stage below the target so that the branches' spread is least.
+  proc nearest_option { choice goal } {
+    set best 0
+    for { set index 0 } { $index < [llength $choice] } { incr index } {
+      if { abs([lindex $choice $index 1] - $goal) < abs([lindex $choice $best 1] - $goal) } {
+        set best $index
+      }
+    }
+    return $best
+  }
+
+  set aim $target
+  set best_spread 1e9
+  for { set step 0 } { $step <= 50 } { incr step } {
+    set goal [expr { $target - 0.002 * $step }]
+    set times {}
+    foreach root $roots driver $drivers choice $choices {
+      if { $driver != "" && [lindex $root 3] == 0.0 } {
+        lappend times [lindex $choice [nearest_option $choice $goal] 1]
+      }
+    }
+    set spread [expr { [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times] }]
+    if { $spread < $best_spread - 0.001 } {
+      set aim $goal
+      set best_spread $spread
+    }
+  }
+  puts [format "Balance drivers aim at %.3f ns, %.3f ns apart as measured" $aim $best_spread]
+
+  set current {}
+  foreach root $roots driver $drivers choice $choices {
+    set best 0
+    if { $driver != "" } {
+      set best [nearest_option $choice [expr { $aim - [lindex $root 3] }]]
+      $driver swapMaster [lindex $choice $best 0]
+    }
+    lappend current $best
+  }
+
+  # The chains and resized drivers overlap other cells until they are
+  # legalized, which moved branches by up to 0.02 ns, so each round
+  # measures a legal placement.
+  for { set round 1 } { $round <= 2 } { incr round } {
+    detailed_placement
+    set resized 0
+    set position -1
+    foreach root $roots driver $drivers choice $choices arrival [branch_arrivals $roots] {
+      incr position
+      if { $driver == "" } {
+        continue
+      }
+      set goal [expr { $aim - [lindex $root 3] }]
+      set index [lindex $current $position]
+      set base [lindex $choice $index 1]
+      set best $index
+      for { set option 0 } { $option < [llength $choice] } { incr option } {
+        set error [expr { abs($arrival + [lindex $choice $option 1] - $base - $goal) }]
+        set best_error [expr { abs($arrival + [lindex $choice $best 1] - $base - $goal) }]
+        if { $error < $best_error - 0.002 } {
+          set best $option
+        }
+      }
+      if { $best != $index } {
+        $driver swapMaster [lindex $choice $best 0]
+        lset current $position $best
+        incr resized
+      }
+    }
+    puts "Balance drivers round $round: $resized resized"
+  }
+  foreach driver $drivers hold $held {
+    if { $hold } {
+      $driver setDoNotTouch 1
+    }
   }
 }
 report_balance final $roots [branch_arrivals $roots] $target

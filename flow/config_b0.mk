@@ -17,10 +17,33 @@ export IO_CONSTRAINTS       = $(WORK_HOME)/a0_pins.tcl
 # Spares
 # ------------------------------------------------------------------
 # Each cluster's two flops sit behind a spare clock gate of their own
-# domain, disabled by a tie low and opened by scan_mode for shift. The
-# gate counts in the 4 % spare share.
+# domain, shut by scan_en in operation and opened by scan_mode in test.
+# The gate counts in the 4 % spare share.
 export SCHED_SPARE_GATES    = 1
 
 # ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
+# The gated trees are held once built, since the tap trees that are
+# built through the gates would otherwise resize them to the largest
+# cells. Inverters up to the 8x size drive a leaf of eight flops within
+# the tree builder's slew aim, at about a third of a buffer's internal
+# power.
+export SCHED_KEEP_GATED_TREES      = 1
+export CTS_BUF_LIST                = sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8
+
+# Spare gates, with two flops each, hang in the register trees like
+# flops. A gate tap may drive up to 64 gates, through the tree
+# builder's cells below it.
+export SCHED_LEAF_GATE_LOADS       = 2
+export SCHED_GATE_TAP_LIMIT        = 64
+
+# Gated branches that arrive after every register tap are moved up their
+# gate tap's tree before the chains. On B0's placement the gates whose
+# registers spread widest set the chains of every other branch.
+export SCHED_ADVANCE_GATES         = 1
+
+# After the chains, each tap and gate buffer takes the size that brings
+# its branch nearest a common arrival. Chains of one stage trim only a
+# few tens of picoseconds, which left branches up to 0.09 ns early.
+export SCHED_BALANCE_DRIVERS       = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16

@@ -10,5 +10,8 @@ set tree_options [list -sink_clustering_enable -repair_clock_nets \
 if { [info exists ::env(CTS_TREE_LIMITS)] } {
   lappend tree_options {*}$::env(CTS_TREE_LIMITS)
 }
+if { [info exists ::env(CTS_BUF_LIST)] } {
+  lappend tree_options -buf_list $::env(CTS_BUF_LIST)
+}
 set ::env(CTS_ARGS) $tree_options
 puts "Clock tree options: $tree_options"

@@ -12,6 +12,7 @@ B0_DESIGN       ?= build/b0/src/design.json
 B0_BUILD        ?= build/b0/sched
 B0_FLOW_CONFIG  := flow/config_b0.mk
 B0_CTS_MAX_SKEW ?= 0.03
+B0_CTS_MAX_SLEW ?= 0.15
 B0_RTL_FILES     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(B0_DESIGN)"))["files"]))')
 
 # B0 keeps the floorplan of the released A0, which is read from A0's
@@ -28,7 +29,7 @@ B0_MAKE = $(MAKE) --no-print-directory \
     FLOW_CONFIG=$(B0_FLOW_CONFIG) \
     FLOW_FILES='$(B0_FLOW_FILES)' \
     RTL_FILES='$(B0_RTL_FILES)' \
-    CTS_MAX_SKEW=$(B0_CTS_MAX_SKEW)
+    CTS_MAX_SKEW=$(B0_CTS_MAX_SKEW) CTS_MAX_SLEW=$(B0_CTS_MAX_SLEW)
 
 B0_RESULTS := $(B0_BUILD)/results/ihp-sg13g2/$(DESIGN)/base
 
