@@ -454,3 +454,102 @@ corner without derates, after the clock tree step.
 
 The balance uses placement estimates. The same report with global-route
 parasitics reads 1.873 to 2.050 ns and a skew of 0.177 ns for the core flops.
+
+15. B0 clock gating
+===================
+
+B0 has exactly A1's function and draws less clock power. Its RTL is A1's
+with one patch (``b0/power.patch``), which puts 26 register groups behind
+clock gates of their own and removes the recirculating multiplexers that held
+them. A new gate is a ``sched_clock_gate`` and serves only flops that load
+under one identical enable in A1, at least 8 of them, and its enable is that
+enable. Flops that form no such group keep their multiplexers. So do groups
+whose enable is true on most clock edges of the workload, where a gate would
+seldom stop the clock: the two entries of the ingest skid buffer (``head`` and
+``tail``, 46 flops each) and ``UNDERRUNS``. The age grid's aging and clear
+addresses stay as in A1.
+
+The new gates are given in the table below. Register names are A1's, so the
+crossing flops of section 2 keep their names. The Reset column marks the
+gates whose registers have an asynchronous reset (section 15.2).
+
+.. table:: New clock gates
+
+   ================  =================================  ============================================  =======  =====
+   Unit              Gate                               Enable                                        Flops    Reset
+   ================  =================================  ============================================  =======  =====
+   Register file     ``u_regs.u_start_gate``            ``write_strobe & (index == START)``           13       yes
+   Register file     ``u_regs.u_limits_gate``           ``write_strobe & (index == LIMITS)``          10       yes
+   Register file     ``u_regs.u_weights_gate``          ``write_strobe & (index == WEIGHTS)``         8        yes
+   Register file     ``u_regs.u_dwell_gate``            ``write_strobe & (index == DWELL)``           24       yes
+   Register file     ``u_regs.u_power_gate``            ``write_strobe & (index == POWER)``           16       yes
+   Register file     ``u_regs.u_subframes_gate``        ``sync_strobe``                               16       yes
+   Register file     ``u_regs.u_points_low_gate``       ``point_strobe``                              17       yes
+   Register file     ``u_regs.u_points_high_gate``      ``point_strobe & points_low_full``            16       yes
+   Register file     ``u_regs.u_records_low_gate``      ``record_strobe``                             17       yes
+   Register file     ``u_regs.u_records_high_gate``     ``record_strobe & records_low_full``          16       yes
+   Register file     ``u_regs.u_response_gate``         ``access``                                    33       no
+   APB bridge        ``u_bridge.u_capture_gate``        ``setup``                                     45       no
+   APB bridge        ``u_bridge.u_rdata_gate``          ``answer | refuse``                           32       yes
+   Frame sequencer   ``u_frame.u_count_gate``           ``counting``                                  48       yes
+   Ingest            ``u_ingest.u_project_gate``        ``pop``                                       46       no
+   Ingest            ``u_ingest.u_box_gate``            ``project_valid``                             34       no
+   Ingest            ``u_ingest.u_command_gate``        ``issue``                                     48       no
+   Path queue        ``u_pathq.u_stored_gate``          ``write ^ read``                              9        yes
+   Path queue        ``u_pathq.u_write_gate``           ``write``                                     8        yes
+   Path queue        ``u_pathq.u_read_gate``            ``read``                                      8        yes
+   Path queue        ``u_pathq.u_output0_gate``         ``(transfer & output_valid[1]) |``            32       no
+                                                        ``(arrive & (transfer | ~output_valid[0]))``
+   Path queue        ``u_pathq.u_output1_gate``         ``arrive & output_valid[0] &``                32       no
+                                                        ``(output_valid[1] | ~transfer)``
+   Slice N (0 to 3)  ``g_slice[N].u_slice.u_rmw_gate``  ``rmw_read``                                  24 each  no
+   Total             26 gates                           .                                             624      .
+   ================  =================================  ============================================  =======  =====
+
+The frame sequencer's gate serves the clear count and its two sets of
+copies (``count``, ``clear_addr`` and ``age_clear_addr``). In A1 the copies
+load the count's next value on every edge, which equals their own value
+outside the clears, so they always equal the count and hold whenever it
+holds. ``counting`` is ``(state == INIT) | (state == CLEAR)``, the select of
+the count's multiplexer in A1. The path queue's gates ``u_output0_gate`` and
+``u_output1_gate`` serve ``output_data[0]`` and ``output_data[1]``.
+
+15.1 Enable timing
+------------------
+
+A gate samples its enable at its own clock pin, which lies ahead of its
+registers by the insertion of the gate and the tree below it (up to 0.80 ns
+in the budget of section 14.1). Every enable is therefore the registers' own
+A1 enable, taken from flops or from logic no deeper than that enable, and
+nothing is added to it but the reset term of section 15.2. Two enables
+start at input ports. ``path_ready`` (2.9 ns input delay) reaches the path
+queue's gates through ``transfer`` and the memory's read and write
+decisions, which leaves 7.142 - 0.215 - 2.9 - 0.80 = 3.23 ns for that logic
+and the gate's setup. ``apb_sel`` and ``apb_enable`` (11 ns) reach the
+bridge's two gates, which leaves 20 - 0.6 - 11 - 0.45 = 7.95 ns.
+
+15.2 Reset
+----------
+
+A register behind a new gate keeps its asynchronous reset, which acts with
+the gate closed. Each gate whose registers have a reset also passes edges
+while that reset is asserted (``~rst_n`` or ``~rst_apb_n`` is ORed into its
+enable), as the A1 registers saw every edge. A simulator that starts with
+the reset port already low sees no reset edge, and without that term the
+registers would keep their initial values until their first enable. The
+term adds one OR input from the reset synchronizer's output, which is in
+the same clock.
+
+15.3 Scan and test mode
+-----------------------
+
+The new gates take ``scan_en`` on their test input, where the gates of A0
+take ``scan_mode``. In ``shift`` both are 1, so every new gate passes every
+edge and every flop shifts. In test mode (``scan_mode`` at 1, ``scan_en`` at
+0) the new gates follow their enables, and the register file, counters,
+bridge, frame sequencer and path queue behave as the interface
+specification's test mode requires. With ``scan_mode`` on their test input
+these registers would load in every cycle of test mode. A write to ``START``
+would then be lost at the next transfer, and the path queue's fill count
+would count down from 0 and raise ``path_valid`` in the clear after a reset.
+The reset synchronizers' bypass and the gates of A0 are unchanged.
