@@ -487,8 +487,10 @@ proc report_balance { label roots arrivals target } {
 }
 
 # The target lies one stage after the latest branch, so that every
-# branch gets a chain that can be trimmed. Three rounds add whole
-# stages, rounded down so that hardly any branch passes the target.
+# branch gets a chain that can be trimmed. SCHED_BALANCE_MARGIN sets a
+# smaller margin, where the tap and gate buffers are sized after the
+# chains. Three rounds add whole stages, rounded down so that hardly any
+# branch passes the target.
 set arrivals [branch_arrivals $roots]
 set clocked_roots {}
 set clocked_arrivals {}
@@ -601,11 +603,26 @@ if { [info exists ::env(SCHED_ADVANCE_GATES)] && $::env(SCHED_ADVANCE_GATES) == 
   puts [format "Advance: %d moves of gated branches against %.3f ns, %d tree cells removed" \
     $advanced $aim $::removed_cells]
 }
+set balance_margin $delay_time
+if { [info exists ::env(SCHED_BALANCE_MARGIN)] } {
+  set balance_margin $::env(SCHED_BALANCE_MARGIN)
+}
 set target 0.0
 foreach root $roots arrival $arrivals {
   if { [lindex $root 3] == 0.0 } {
-    set target [expr { max($target, $arrival + $delay_time) }]
+    set target [expr { max($target, $arrival + $balance_margin) }]
   }
+}
+
+# SCHED_COARSE_DELAY names a delay cell and its delay at the slow
+# corner. Each register tap and gate then takes as many of these as fit
+# below its first stage, and buffers for the rest, so that the chain can
+# still be trimmed. The SRAM drivers keep buffer chains, since their
+# short chains could not take up a delay cell's error.
+set coarse_cell ""
+set coarse_time 0.0
+if { [info exists ::env(SCHED_COARSE_DELAY)] } {
+  lassign $::env(SCHED_COARSE_DELAY) coarse_cell coarse_time
 }
 
 set chains [dict create]
@@ -613,10 +630,19 @@ for { set round 1 } { $round <= 3 } { incr round } {
   report_balance "round $round" $roots $arrivals $target
   foreach root $roots arrival $arrivals {
     lassign $root inst input sinks lead
-    set stages [expr { max(0, int(($target - $lead - $arrival) / $delay_time + 0.1)) }]
-    puts [format "Balance round %d %-44s %4d sinks at %6.3f ns, %d stage(s) added" \
-      $round [$inst getName] [llength $sinks] $arrival $stages]
+    set coarse 0
+    if { $round == 1 && $coarse_cell != "" && $lead == 0.0 } {
+      set coarse [expr { max(0, int(($target - $arrival - $delay_time) / $coarse_time)) }]
+    }
+    set stages [expr { max(0, int(($target - $lead - $arrival - $coarse * $coarse_time) / $delay_time + 0.1)) }]
+    puts [format "Balance round %d %-44s %4d sinks at %6.3f ns, %d stage(s) and %d delay cell(s) added" \
+      $round [$inst getName] [llength $sinks] $arrival $stages $coarse]
     lassign [$inst getLocation] x y
+    for { set stage 1 } { $stage <= $coarse } { incr stage } {
+      set location [list [microns $x] [microns [expr { $y + 2 * $stage * $dbu }]]]
+      lassign [add_buffer clock_delay $coarse_cell [list $input] $location] delay net
+      set input [$delay findITerm A]
+    }
     for { set stage 1 } { $stage <= $stages } { incr stage } {
       set location [list [microns $x] [microns [expr { $y - 2 * $stage * $dbu }]]]
       lassign [add_buffer clock_delay $delay_cell [list $input] $location] delay net
@@ -798,5 +824,17 @@ puts "Core clock cells kept: [llength $tree_cells]"
 detailed_placement
 
 # The core trees stand by now, so the stage's own call builds only the
-# APB tree.
-lappend ::env(CTS_ARGS) -clk_nets [list [$apb_tap_net getName]]
+# APB tree, with the nets behind its clock gates. A spare gate's two
+# flops need no tree.
+set apb_nets [list [$apb_tap_net getName]]
+foreach inst [$block getInsts] {
+  set gated_clock [$inst findITerm GCLK]
+  if { $gated_clock == "NULL" || [$gated_clock getNet] == "NULL" } {
+    continue
+  }
+  if { [[$inst findITerm CLK] getNet] == $apb_tap_net && ![is_leaf_gate $inst $leaf_gate_loads] } {
+    lappend apb_nets [[$gated_clock getNet] getName]
+  }
+}
+puts "APB clock nets: [llength $apb_nets]"
+lappend ::env(CTS_ARGS) -clk_nets $apb_nets

@@ -43,6 +43,13 @@ export SCHED_GATE_TAP_LIMIT        = 64
 # registers spread widest set the chains of every other branch.
 export SCHED_ADVANCE_GATES         = 1
 
+# Chains end at the latest branch, without a stage of their own there,
+# because the tap and gate buffers are sized after them. The bulk of
+# each chain is a delay cell of about 0.33 ns at the slow corner, which
+# replaces three chain buffers in the area of 1.6.
+export SCHED_BALANCE_MARGIN        = 0.0
+export SCHED_COARSE_DELAY          = sg13g2_dlygate4sd2_1 0.33
+
 # After the chains, each tap and gate buffer takes the size that brings
 # its branch nearest a common arrival. Chains of one stage trim only a
 # few tens of picoseconds, which left branches up to 0.09 ns early.

@@ -20,10 +20,13 @@ The area target of 21,000 um2 is not met.
 
 On B0's own placement, with the spare gates' enables on ``scan_en``, the
 same settings gave flops at 2.460 to 2.552 ns. Moving the latest gated
-branches up their gate taps' trees (section 5) brings every flop, the
+branches up their gate taps' trees (section 5) brought every flop, the
 spare flops included, to 2.164 to 2.231 ns (skew 0.067 ns) and the tree
-cells to 26,219 um2. Insertion is still 0.031 ns over its limit of
-2.2 ns, and the area is 5,219 um2 over its target.
+cells to 26,219 um2. Chains that end at the latest branch, with delay
+cells for their bulk (section 6), bring the flops to 2.052 to 2.134 ns
+(skew 0.083 ns), the tree cells to 25,038 um2 and their power from 6.66
+to 6.15 mW. Insertion now meets its limit of 2.2 ns. The area is still
+4,038 um2 over its target of 21,000 um2.
 
 1. Runs
 =======
@@ -310,7 +313,153 @@ The A0 path was run again on A0's placement with ``flow/config.mk`` after
 the change, and its ``4_1_cts.odb`` has the SHA-1 of the release build's
 (5b4007cb1560c370c3fa4e5047cac4f49027c103).
 
-6. Not measured
+6. Chains on B0's placement
+===========================
+
+After section 5 the register taps arrived from 1.495 ns and the latest
+gated branch at 2.197 ns (balance log, with the 5% derate). The target
+lay one stage after the latest branch, so the 12 register taps got five
+to eight chain stages and the gates one to seven. The chains held 381
+cells and 1.66 mW, and every flop carried the extra stage.
+
+Two settings of ``flow/config_b0.mk`` change the B0 balance:
+
+- ``SCHED_BALANCE_MARGIN = 0.0`` puts the target at the latest branch.
+  The latest branches get no chain, and the tap and gate buffer sizing of
+  section 2 trims them instead. Section 3 had dropped this for a skew of
+  0.114 ns on the trial placement. With the sizing and the moves of
+  section 5 it gives 0.083 ns on B0's placement.
+- ``SCHED_COARSE_DELAY`` starts each register tap's and gate's chain with
+  as many delay cells (``sg13g2_dlygate4sd2_1``, 14.5 um2) as fit below
+  its first buffer stage. Buffers carry the rest, so the trim of
+  section 2 still works. The cell was measured at 0.31 ns in the balance
+  log and is entered as 0.33 ns, so that a chain does not pass the
+  target. SRAM drivers keep buffer chains, because with a delay cell
+  their one or two buffer stages could not trim it and the SRAM arrivals
+  spread over 0.053 ns instead of 0.008 ns.
+
+The balance log of the final run shows the new target::
+
+   Balance round 1: branches at 1.495 to 2.197 ns against 2.197
+   Balance drivers aim at 2.197 ns, 0.079 ns apart as measured
+   Balance final: branches at 2.157 to 2.238 ns against 2.197
+
+Each trial was run as in section 5, and its flop skew was also measured
+at the fast corner with a copy of ``scripts/clock_report.tcl`` that reads
+the fast libraries. The trials are given in the table below, with the
+tree cells (gates apart) and their power estimate. Rows 2 to 4 add up.
+Rows 5 and 6 start from row 4 without the moves of row 2, and row 7 is
+the final setting.
+
+.. table:: Balance trials on B0's placement
+
+   ========================================  ========  ====  ===========  =====  =====
+   Settings                                  Area um2  mW    Insertion    Skew   Fast
+                                                             ns           ns     ns
+   ========================================  ========  ====  ===========  =====  =====
+   1 Section 5                               26,219    6.66  2.164-2.231  0.067  0.097
+   2 Late gates moved to gate row buffers    25,821    6.51  2.113-2.175  0.061  0.121
+   3 and target 0.05 ns after latest         25,515    6.31  2.069-2.137  0.067  0.127
+   4 and delay cells                         25,011    6.11  2.057-2.135  0.078  0.128
+   5 Row 4, target 0.03 ns after latest      25,169    .     2.078-2.162  0.084  0.095
+   6 Row 4, target at latest                 24,956    6.11  2.052-2.135  0.083  0.108
+   7 Row 6, SRAM drivers on buffers (B0)     25,038    6.15  2.052-2.134  0.083  0.108
+   ========================================  ========  ====  ===========  =====  =====
+
+Moving the latest gates past their gate taps (row 2) hung
+``u_ingest.u_command_gate``, ``u_frame.u_count_gate`` and 11 other gates
+on the gate row buffers, the command gate 940 um from its buffer. The
+long wires gain less than the cells at the fast corner, which left the
+ingest flops latest there and the fast skew at 0.121 to 0.128 ns. Within 400 um of
+the buffer only 7 moves remained, and the flops came to 2.124 to
+2.195 ns. Within 250 um none remained, so the move was dropped. The
+latest branch is therefore still the command gate, whose 48 registers
+lie along the west edge over 1,000 um, 0.73 ns below its gate.
+
+The settings that were tried and dropped are given in the table below.
+Each was run on row 3, except the split, which was run on row 4 without
+the moves of row 2.
+
+.. table:: Dropped trials on B0's placement
+
+   =============================================  ========  ====  ===========  =====
+   Settings                                       Area um2  mW    Insertion    Skew
+                                                                  ns           ns
+   =============================================  ========  ====  ===========  =====
+   4x inverter leaves in every tree               23,993    6.52  2.104-2.172  0.068
+   4x inverter leaves in the gated trees only     24,308    .     2.074-2.243  0.169
+   Slew aim 0.2 ns                                23,458    .     1.994-2.134  0.140
+   Cluster span of 100 um                         27,088    .     2.169-2.275  0.105
+   Delay cell ``sg13g2_dlygate4sd1_1``            24,987    .     2.076-2.172  0.096
+   Gates over 1,000 um split at the gate buffer   27,754    .     2.176-2.376  0.200
+   =============================================  ========  ====  ===========  =====
+
+The 4x leaves saved 3,200 um2 in the gated trees, but the tap trees,
+which are built through the gates, grew by 1,100 um2 and 0.6 mW, so the
+tree cells drew more than with row 3. Given to the gated trees alone, the
+4x leaves made the tap trees hang the spare gates later, and the spare
+flops arrived up to 2.243 ns. A cluster size of 12, and a skew bound of
+0.045 or 0.06 ns for the gated trees alone, gave the same trees as
+without them, because the fanout limit holds the leaves to 8 pins.
+Split at the gate buffer, the 9 widest gates got later rather than
+earlier.
+
+The area that remains lies in the gated trees. The 70 gates' trees hold
+1,159 cells and 18,284 um2 with their gate buffers, as in section 5. Per
+register, the 25 gates with 33 registers or fewer need 4.79 um2, the 16
+gates whose registers span more than 800 um need 3.97 um2 and the other
+29 gates need 3.30 um2. At the last rate the trees would hold about
+1,900 um2 less. The 26 gates that B0 added clock 24 registers each on
+average, and each gets its own partly filled leaves and root levels.
+
+The tree on B0's placement is compared before and after the change in
+the table below.
+
+.. table:: Clock tree on B0's placement, third round
+
+   ==================================  =====================  =====================
+   Figure                              Before (section 5)     After
+   ==================================  =====================  =====================
+   Flop insertion, all flops           2.164 to 2.231 ns      2.052 to 2.134 ns
+   Flop skew, all flops (5,404)        0.067 ns               0.083 ns
+   Spare flops (198)                   2.172 to 2.231 ns      2.078 to 2.133 ns
+   Other flops (5,206)                 2.164 to 2.229 ns      2.052 to 2.134 ns
+   SRAM arrival                        1.717 to 1.726 ns      1.618 to 1.626 ns
+   APB flops, spare flops included     1.263 to 1.312 ns      1.264 to 1.313 ns
+   Flop skew at the fast corner        0.097 ns               0.108 ns
+   Hold buffers (margin 0.1 ns)        393                    374
+   Worst setup after repair            +0.659 ns              +0.748 ns
+   ==================================  =====================  =====================
+
+The core clock's tree cells are given by level in the table below, with
+the power estimate of section 5.
+
+.. table:: Core clock tree cells on B0's placement, third round
+
+   ============================  ======  ========  ======  =====  ========  ======
+   Level                         Before  Before    Before  After  After     After
+                                 cells   um2       mW      cells  um2       mW
+   ============================  ======  ========  ======  =====  ========  ======
+   Trunk                         4       181       0.209   4      181       0.209
+   Row buffers                   12      544       0.686   12     544       0.686
+   Taps                          23      608       0.721   23     586       0.712
+   SRAM clock drivers            5       118       0.073   5      118       0.074
+   Gate buffers                  70      1,152     0.077   70     1,225     0.081
+   Balance chains                381     4,072     1.659   241    2,840     1.157
+   Upper levels, gated           325     5,128     0.767   325    5,127     0.767
+   Upper levels, taps            80      911       0.795   80     911       0.794
+   Leaves, gated                 764     12,004    0.818   764    12,003    0.818
+   Leaves, taps                  142     1,502     0.850   142    1,503     0.851
+   Clock tree cells              1,806   26,219    6.655   1,666  25,038    6.149
+   ============================  ======  ========  ======  =====  ========  ======
+
+The 241 chain cells are 121 2x and 95 4x buffers and 25 delay cells. The
+A0 path was run again on A0's placement with ``flow/config.mk``, and its
+``4_1_cts.odb`` has the SHA-1 of the release build's
+(5b4007cb1560c370c3fa4e5047cac4f49027c103). The B0 stage with
+``flow/config_b0.mk`` gave the same database as the final trial.
+
+7. Not measured
 ===============
 
 - Routing, extraction and the sign-off were not run on any trial, so
@@ -323,6 +472,9 @@ the change, and its ``4_1_cts.odb`` has the SHA-1 of the release build's
   of the new gates, not a sign-off activity file.
 - The shift mode was timed only for the arrival at the spare flops, which
   matched the functional mode.
-- Insertion stays 0.031 ns over 2.2 ns. Moving late gates past their gate
-  taps to the gate row buffers, and a target less than a whole stage
-  after the latest branch, were not tried.
+- The fast corner was timed only for the flop skew, with placement
+  parasitics and no derates. The delay cells scale from the slow to the
+  fast corner by 0.45 in the library, against 0.48 for the 2x buffer, and
+  their effect on hold at the fast corner after routing is not known.
+- The area target of 21,000 um2 is not met. The gated trees of the
+  small and the widest gates were not changed.
