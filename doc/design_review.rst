@@ -7,10 +7,11 @@ Gislaved-SCHED design review
 ==============================
 
 The plan was reviewed against the requirements before the RTL, by working
-concrete cases through it. A second review added cases R-1 to R-3. Each row
-below gives the failing case, its severity, the fix now in the specification,
-and the bench run or layout run that covers it. Bench runs are named by their
-plusargs (``test=NAME``).
+concrete cases through it. A second review added cases R-1 to R-3. The B0
+power revision was reviewed in the same way before its design, which added
+DR-9 to DR-12. Each row below gives the failing case, its severity, the fix
+now in the specification, and the bench run or layout run that covers it.
+Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -107,3 +108,57 @@ plusargs (``test=NAME``).
      - Read data and response are held in ``clk_core`` flops that the reset
        does not clear, loaded before the acknowledge rises.
      - ``test=reset_core`` (reset at every offset of a read)
+   * - DR-9
+     - The first B0 table of savings counted the clock pins of the ungated
+       flops more than once. Its clock gating claimed 3.5 mW, the pin power
+       of all 861 ungated flops outside the spares, yet it gates about 479
+       of them, which still clock on 4.7 to 8.5% of edges behind up to 60
+       new gates that clock on every edge. Its 7.5 mW of savings against
+       the 5.38 mW that a 22.0 mW goal needs did not hold.
+     - Misses the B0 power goal
+     - Clock gating restated at about 1.5 mW net of the new gates, about
+       5.5 mW in all (B0 near 21.9 mW), and the goal set at 23.0 mW. The
+       tree change is measured on a trial B0 tree before the power patch
+       is frozen.
+     - ``make b0-power-breakdown`` and ``make power-compare``, B0 against A0 (by class, unit and clock
+       level), the power goal of ``signoff/sched_b0.toml``, the trial tree
+       (run 19)
+   * - DR-10
+     - A spare flop on a gated leaf of the register file loads only when
+       the register file does, so a metal ECO that needs a flop loading in
+       every decision beside the planner misses about 11 decisions in 12.
+       An APB spare cannot use a core gate, and a clock pin moved in metal
+       changes the tree.
+     - Blocks later ECOs
+     - The two spare flops of each cluster sit behind a spare clock gate of
+       their own domain, its test input on ``scan_mode``. Its enable is
+       ``scan_en``, low in operation, rather than a tie low, because the
+       sign-off's timer passes no clock through a gate whose enable is a
+       constant and would leave the spare flops unclocked in both modes.
+       An ECO moves the enable to a tie high, or to its own logic, in
+       metal.
+     - ``make b0-scan-shift`` (chains through the spare flops),
+       ``make b0-spare-eco`` (one spare gate's enable tied high and a spare
+       flop loaded on the routed B0, proved equal to a patched RTL by the
+       equivalence check)
+   * - DR-11
+     - The interrupt status and enable bits shared one gate to make up 8
+       flops. An underrun sets its status bit and opens the gate, and the
+       enable flops, without their muxes, load the write data still held
+       from the last APB access. A 0 written elsewhere clears the underrun
+       enable, and ``apb_irq`` stays low.
+     - Blocks function
+     - A gate serves only flops that load under one identical enable.
+       Flops that form no group of 8 keep their muxes.
+     - The locked bench on the B0 RTL and netlist (``test=regs``,
+       ``then=underrun``), ``make b0-gates`` (every new gate with its
+       enable and flop count) and its failing case ``make b0-gates-fault``
+   * - DR-12
+     - Removing about 480 to 710 MUX2 cells (18.1 um2 each) and adding up
+       to 90 gates (30.8 um2 each) takes 7,000 to 10,000 um2 from about
+       752,000 um2 of cells, which leaves 55.3 to 55.5% in A0's fixed
+       outline. Logic may not be added to restore 56%.
+     - Minor
+     - The outline stays. B0's utilization, measured at its floorplan, is
+       its own target.
+     - ``make b0-check-floorplan`` with B0's figure

@@ -244,8 +244,8 @@ their outcome at the ports is as follows.
 The taken cell is pushed into the queue as a point (section 3), and
 ``POINTS`` counts it. The state becomes the new position and the step taken.
 Register fields that the planner uses (``LIMITS``, ``WEIGHTS``, ``DWELL``,
-``POWER``) are sampled at the start of each decision, so a write takes effect
-from the next decision that starts.
+``POWER``) are sampled in the cycle in which each decision starts. Section 8
+gives the first decision that a write reaches.
 
 When ``CTRL.ENABLE`` falls, the decision in progress completes and pushes its
 point, and no further decision starts.
@@ -351,11 +351,69 @@ An access to any other offset, or with ``apb_addr[1:0]`` not 0, ends with
 ``apb_slverr`` high and no effect, and a read returns 0. A write to a read-only
 register has no effect and ends without error.
 
-An ``INT_STATUS`` bit that is set by an event in the same cycle as a write of 1
-clears it stays set. ``apb_irq`` is high while any ``INT_STATUS`` bit and its
-enable are both 1, after a delay of at most 4 ``clk_core`` and 3 ``clk_apb``
-cycles. A status bit that is set in the same cycle as its enable is cleared
-never raises ``apb_irq``.
+A write takes effect in the core in one ``clk_core`` cycle, called cycle n
+below. The bridge raises its request on the ``clk_apb`` edge that ends the
+setup phase, once the core has ended the handshake of the transfer before.
+The register file sees the request through two ``clk_core`` flops, so cycle n
+begins on the second ``clk_core`` edge after the request rises, or on the
+third when the first flop misses it. Cycle n is the first cycle in which the
+synchronized request is high. The written fields load on the edge that ends
+cycle n and hold their new values from cycle n + 1. The acknowledge rises at
+the end of cycle n + 1 and reaches ``apb_ready`` through two ``clk_apb`` flops
+and the ready flop. The edge that ends cycle n therefore comes more than one
+``clk_core`` and two ``clk_apb`` cycles (47.1 ns), and at most one
+``clk_core`` and four ``clk_apb`` cycles (87.1 ns), before ``apb_ready``
+rises. The register file takes each transfer in cycle n alone, so a write is
+never repeated, and a read returns the values of cycle n.
+
+The first use of a written value in the core is given in the table below.
+
+.. table:: Write effect
+
+   ==============================  ================================================================
+   Register or field               First use of the new value
+   ==============================  ================================================================
+   ``CTRL.ENABLE`` rising          The position is loaded from ``START`` and the last step set to 0
+                                   at the end of cycle n + 1. The first decision starts in cycle
+                                   n + 2, or later if the clear after a core reset has not ended or
+                                   the queue has no room (section 7). Cycle n + 1 is the first
+                                   that can be an underrun cycle.
+   ``CTRL.ENABLE`` falling         No decision starts from cycle n + 1 on. A decision that started
+                                   in cycle n or earlier completes and pushes its point. Cycle n is
+                                   the last that can be an underrun cycle.
+   ``START``                       Read only when ``CTRL.ENABLE`` rises, as above
+   ``LIMITS``, ``WEIGHTS``,        A decision that starts in cycle n + 1 or later uses the new
+   ``DWELL``, ``POWER``            values. One that started in cycle n or earlier uses the old
+                                   values up to its point.
+   ``LOOKAHEAD``                   A record accepted in cycle n + 1 or later is moved with the new
+                                   value, and one accepted earlier with the old.
+   ``INT_ENABLE``                  The new enables count for ``apb_irq`` from cycle n + 1.
+   ``INT_STATUS``                  A bit written 1 is cleared at the end of cycle n, as below.
+                                   A bit written 0 is unchanged.
+   ==============================  ================================================================
+
+An event sets its ``INT_STATUS`` bit at the end of the cycle in which it
+occurs. When an event and a write of 1 to its bit meet in cycle n, the event
+wins and the bit stays set. An event in cycle n - 1 or earlier is cleared by
+the write, and an event in cycle n + 1 or later sets the bit again. The cycle
+of each event is given in the table below.
+
+.. table:: Status events
+
+   ==================  ==========================================================================
+   Bit                 Cycle of the event
+   ==================  ==========================================================================
+   ``SWAP_DONE``       The cycle in which ``trk_ready`` rises at the end of the swap's clear
+   ``SYNC_MISSED``     The cycle after the ``path_sync`` pulse
+   ``NO_CANDIDATE``    The cycle in which the fallback point is pushed, nine cycles after its
+                       decision starts
+   ``UNDERRUN`` (A1)   The underrun cycle
+   ==================  ==========================================================================
+
+``apb_irq`` is high while any ``INT_STATUS`` bit and its enable are both 1,
+after a delay of at most 4 ``clk_core`` and 3 ``clk_apb`` cycles. A status bit
+that is set in the same cycle as its enable is cleared never raises
+``apb_irq``.
 
 9. APB transfers
 ================
@@ -427,7 +485,7 @@ outcome.
    Queue empty and a point planned                  The point bypasses the memory and reaches
                                                     ``path_valid`` exactly ten cycles after its decision
                                                     starts (section 7).
-   APB write and an event on one ``INT_STATUS``     The event wins and the bit stays set.
+   APB write and an event on one ``INT_STATUS``     As in section 8.
    bit
    APB transfer and a core reset                    Section 10.
    ===============================================  =====================================================
