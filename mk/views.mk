@@ -1,8 +1,8 @@
 # ====================================================================
-# views.mk : hand-off views of the A0 and A1 layouts
+# views.mk : hand-off views of the A0, A1 and B0 layouts
 # ====================================================================
 
-.PHONY: views views-a0 views-a1 views-fault view-files view-faults
+.PHONY: views views-a0 views-a1 views-b0 views-fault view-files view-faults
 
 VIEWS_DIR := build/views
 
@@ -13,6 +13,8 @@ VIEWS_A0_SOURCE   ?= $(BUILD)
 VIEWS_A0_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
 VIEWS_A1_SOURCE   ?= build/a1
 VIEWS_A1_DATABASE ?= $(VIEWS_A1_SOURCE)/flow/results/ihp-sg13g2/$(DESIGN)/eco_a1/6_final.odb
+VIEWS_B0_SOURCE   ?= build/b0/$(DESIGN)
+VIEWS_B0_DATABASE ?= $(VIEWS_B0_SOURCE)/results/ihp-sg13g2/$(DESIGN)/base/6_final.odb
 
 views: views-a0 views-a1
 
@@ -23,6 +25,11 @@ views-a0:
 views-a1:
 	$(MAKE) --no-print-directory view-files VIEW_REVISION=a1 \
 	    VIEW_SOURCE=$(VIEWS_A1_SOURCE) VIEW_DATABASE=$(VIEWS_A1_DATABASE)
+
+# B0 is built apart from make signoff, so views leaves it out
+views-b0:
+	$(MAKE) --no-print-directory view-files VIEW_REVISION=b0 \
+	    VIEW_SOURCE=$(VIEWS_B0_SOURCE) VIEW_DATABASE=$(VIEWS_B0_DATABASE)
 
 # ====================================================================
 # Corners and modes
@@ -83,7 +90,7 @@ $(VIEW_OUT)/inputs.md5: FORCE
 	@for input in $(filter-out $(VIEW_DATABASE),$(VIEW_INPUTS)); do \
 	    test -s $$input || { echo "$(VIEW_REVISION) is not built: $$input is missing"; exit 1; }; done
 	@test -s $(VIEW_DATABASE) || { echo "$(VIEW_REVISION) has no routed database at $(VIEW_DATABASE)" \
-	    "(set VIEWS_A0_DATABASE or VIEWS_A1_DATABASE)"; exit 1; }
+	    "(set VIEWS_A0_DATABASE, VIEWS_A1_DATABASE or VIEWS_B0_DATABASE)"; exit 1; }
 	@mkdir -p $(@D)
 	@md5sum $(VIEW_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -234,52 +241,90 @@ view-faults:
 # ====================================================================
 # Agreement with the sign-off
 # ====================================================================
-# The slow and fast views of A0 are placed in a test top with the
-# driving cells, loads and derates of the functional constraints, and
-# their worst port arcs of each interface are compared with the
-# sign-off's own timing of the same ports. This runs after the whole
-# sign-off of A0, whose folder is VIEWS_SIGNOFF_DIR.
-.PHONY: views-compare views-compare-fault view-compare view-compare-fault
+# The slow and fast views of each revision are placed in a test top
+# with the driving cells, loads and derates of the functional
+# constraints, and their worst port arcs of each interface are compared
+# with the sign-off's own timing of the same ports. Each comparison runs
+# after that revision's sign-off, whose folder is VIEWS_<revision>_SIGNOFF,
+# and first checks that the sign-off judged the layout of the views.
+# views-compare is A0's alone, as make signoff runs it.
+.PHONY: views-compare views-compare-a0 views-compare-a1 views-compare-b0 views-compare-all \
+        views-compare-fault view-compare view-compare-fault
 
 VIEWS_SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+VIEWS_A0_SIGNOFF  ?= $(VIEWS_SIGNOFF_DIR)
+VIEWS_A1_SIGNOFF  ?= build/signoff/$(DESIGN)_a1
+VIEWS_B0_SIGNOFF  ?= build/signoff/$(DESIGN)_b0
 VIEW_PORT_CLOCKS  := trk_* clk_core path_* clk_core apb_* clk_apb
 VIEW_COMPARED     := slow_1p08V_125C fast_1p32V_m40C
 
-views-compare: views-a0
-	$(MAKE) --no-print-directory view-compare VIEW_REVISION=a0 \
-	    VIEW_SOURCE=$(VIEWS_A0_SOURCE) VIEW_DATABASE=$(VIEWS_A0_DATABASE)
+# VIEWS_COMPARE_DIR moves the comparison's tables, reports and logs out
+# of the views, one folder a revision, and leaves the views as they are.
+VIEW_COMPARE_OUT  = $(if $(VIEWS_COMPARE_DIR),$(VIEWS_COMPARE_DIR)/$(VIEW_REVISION)/checks,$(VIEW_OUT)/checks)
+VIEW_COMPARE_WORK = $(if $(VIEWS_COMPARE_DIR),$(VIEWS_COMPARE_DIR)/$(VIEW_REVISION)/work,$(VIEW_OUT)/work)
+VIEW_COMPARE_LOGS = $(if $(VIEWS_COMPARE_DIR),$(VIEWS_COMPARE_DIR)/$(VIEW_REVISION)/logs,$(VIEW_LOGS))
+VIEW_SIGNOFF_REPORT = $(VIEW_SIGNOFF)/report.json
+
+views-compare: views-compare-a0
+
+define views-compare-revision
+views-compare-$(1): views-$(1)
+	$$(MAKE) --no-print-directory view-compare VIEW_REVISION=$(1) VIEW_SOURCE=$$(VIEWS_$(2)_SOURCE) \
+	    VIEW_DATABASE=$$(VIEWS_$(2)_DATABASE) VIEW_SIGNOFF=$$(VIEWS_$(2)_SIGNOFF)
+endef
+$(eval $(call views-compare-revision,a0,A0))
+$(eval $(call views-compare-revision,a1,A1))
+$(eval $(call views-compare-revision,b0,B0))
+
+# Every revision is compared, and the first failure does not stop the others
+views-compare-all:
+	status=0; \
+	for revision in a0 a1 b0; do $(MAKE) --no-print-directory views-compare-$$revision || status=1; done; \
+	exit $$status
 
 views-compare-fault: views-compare
 	$(MAKE) --no-print-directory view-compare-fault VIEW_REVISION=a0 \
-	    VIEW_SOURCE=$(VIEWS_A0_SOURCE) VIEW_DATABASE=$(VIEWS_A0_DATABASE)
+	    VIEW_SOURCE=$(VIEWS_A0_SOURCE) VIEW_DATABASE=$(VIEWS_A0_DATABASE) VIEW_SIGNOFF=$(VIEWS_A0_SIGNOFF)
 
-$(VIEW_OUT)/checks/ports_%.txt: $(VIEW_OUT)/lib/$(DESIGN)_%.lib $(FUNC_SDC) scripts/views/port_timing.tcl
-	@mkdir -p $(@D) $(VIEW_OUT)/work $(VIEW_LOGS)
+$(VIEW_COMPARE_OUT)/ports_%.txt: $(VIEW_OUT)/lib/$(DESIGN)_%.lib $(FUNC_SDC) scripts/views/port_timing.tcl
+	@mkdir -p $(@D) $(VIEW_COMPARE_WORK) $(VIEW_COMPARE_LOGS)
 	VIEW_CELL_LIBERTY=$(PLATFORM_DIR)/lib/sg13g2_stdcell_$*.lib VIEW_LIBERTY=$< VIEW_CELL=$(DESIGN) \
-	    VIEW_TOP=$(VIEW_OUT)/work/ports_top_$*.v VIEW_PORT_CLOCKS='$(VIEW_PORT_CLOCKS)' VIEW_SDC=$(FUNC_SDC) \
+	    VIEW_TOP=$(VIEW_COMPARE_WORK)/ports_top_$*.v VIEW_PORT_CLOCKS='$(VIEW_PORT_CLOCKS)' VIEW_SDC=$(FUNC_SDC) \
 	    VIEW_PORT_ARCS=$@.new sta -no_init -no_splash -exit scripts/views/port_timing.tcl \
-	    > $(VIEW_LOGS)/ports_$*.log 2>&1 || { tail -20 $(VIEW_LOGS)/ports_$*.log; exit 1; }
+	    > $(VIEW_COMPARE_LOGS)/ports_$*.log 2>&1 || { tail -20 $(VIEW_COMPARE_LOGS)/ports_$*.log; exit 1; }
 	mv $@.new $@
 
-view-compare: $(foreach corner,$(VIEW_COMPARED),$(VIEW_OUT)/checks/ports_$(corner).txt) $(VIEW_SPEF) \
+view-compare: $(foreach corner,$(VIEW_COMPARED),$(VIEW_COMPARE_OUT)/ports_$(corner).txt) $(VIEW_SPEF) \
         scripts/views/compare_signoff.py scripts/views/check_spef.py
-	python3 scripts/views/check_spef.py $(VIEW_OUT)/checks/spef_signoff.txt $(VIEW_SPEF) $(VIEW_CAP_FACTORS) \
-	    --against $(foreach corner,$(VIEW_CORNERS),$(VIEWS_SIGNOFF_DIR)/parasitics/$(corner).spef)
-	python3 scripts/views/compare_signoff.py $(VIEW_OUT)/checks/signoff.txt \
-	    $(foreach corner,$(VIEW_COMPARED),$(VIEW_OUT)/checks/ports_$(corner).txt) $(VIEWS_SIGNOFF_DIR)/timing/func
+	@test -n '$(VIEW_SIGNOFF)' || { echo 'VIEW_SIGNOFF names no sign-off folder'; exit 1; }
+	python3 scripts/views/check_spef.py $(VIEW_COMPARE_OUT)/spef_signoff.txt $(VIEW_SPEF) $(VIEW_CAP_FACTORS) \
+	    --against $(foreach corner,$(VIEW_CORNERS),$(VIEW_SIGNOFF)/parasitics/$(corner).spef)
+	python3 scripts/views/compare_signoff.py $(VIEW_COMPARE_OUT)/signoff.txt \
+	    $(foreach corner,$(VIEW_COMPARED),$(VIEW_COMPARE_OUT)/ports_$(corner).txt) $(VIEW_SIGNOFF)/timing/func \
+	    --layout $(VIEW_SOURCE)/final/$(DESIGN).def --signoff-report $(VIEW_SIGNOFF_REPORT)
 
 # A slow table with the clock-to-output of trk_ready at 1 ns and the
-# APB outputs left out must fail on both.
+# APB outputs left out must fail on both. The views of A0 compared with
+# a sign-off of another layout (the pin check's small DEF in place of
+# A0's) must fail on the layout alone.
 view-compare-fault:
+	@test -n '$(VIEW_SIGNOFF)' || { echo 'VIEW_SIGNOFF names no sign-off folder'; exit 1; }
 	rm -rf $(VIEW_FAULT_DIR)/compare && mkdir -p $(VIEW_FAULT_DIR)/compare
-	sed -f $(VIEW_BAD_DIR)/bad_ports.sed $(VIEW_OUT)/checks/ports_slow_1p08V_125C.txt \
+	sed -f $(VIEW_BAD_DIR)/bad_ports.sed $(VIEW_COMPARE_OUT)/ports_slow_1p08V_125C.txt \
 	    > $(VIEW_FAULT_DIR)/compare/ports_slow_1p08V_125C.txt
-	! cmp -s $(VIEW_OUT)/checks/ports_slow_1p08V_125C.txt $(VIEW_FAULT_DIR)/compare/ports_slow_1p08V_125C.txt
+	! cmp -s $(VIEW_COMPARE_OUT)/ports_slow_1p08V_125C.txt $(VIEW_FAULT_DIR)/compare/ports_slow_1p08V_125C.txt
 	if python3 scripts/views/compare_signoff.py $(VIEW_FAULT_DIR)/compare/signoff.txt \
-	    $(VIEW_FAULT_DIR)/compare/ports_slow_1p08V_125C.txt $(VIEW_OUT)/checks/ports_fast_1p32V_m40C.txt \
-	    $(VIEWS_SIGNOFF_DIR)/timing/func; then \
+	    $(VIEW_FAULT_DIR)/compare/ports_slow_1p08V_125C.txt $(VIEW_COMPARE_OUT)/ports_fast_1p32V_m40C.txt \
+	    $(VIEW_SIGNOFF)/timing/func --layout $(VIEW_SOURCE)/final/$(DESIGN).def \
+	    --signoff-report $(VIEW_SIGNOFF_REPORT); then \
 	    echo 'the comparison passed a wrong view'; exit 1; fi
 	grep -q '^clock_to_output *trk_\* *trk_ready .* FAIL$$' $(VIEW_FAULT_DIR)/compare/signoff.txt
 	grep -q '^clock_to_output *apb_\* .* FAIL missing$$' $(VIEW_FAULT_DIR)/compare/signoff.txt
 	grep -q '^VIEWS FAIL' $(VIEW_FAULT_DIR)/compare/signoff.txt
-	echo 'the comparison with the sign-off caught its failing case'
+	if python3 scripts/views/compare_signoff.py $(VIEW_FAULT_DIR)/compare/layout.txt \
+	    $(foreach corner,$(VIEW_COMPARED),$(VIEW_COMPARE_OUT)/ports_$(corner).txt) $(VIEW_SIGNOFF)/timing/func \
+	    --layout $(VIEW_BAD_DIR)/bad.def --signoff-report $(VIEW_SIGNOFF_REPORT); then \
+	    echo 'the comparison passed a sign-off of another layout'; exit 1; fi
+	grep -q '^layout: the sign-off did not judge $(VIEW_BAD_DIR)/bad.def' $(VIEW_FAULT_DIR)/compare/layout.txt
+	grep -q '^VIEWS FAIL' $(VIEW_FAULT_DIR)/compare/layout.txt
+	echo 'the comparison with the sign-off caught its failing cases'

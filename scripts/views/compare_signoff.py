@@ -4,6 +4,8 @@
 
 import argparse
 import fnmatch
+import hashlib
+import json
 import os
 import re
 import sys
@@ -175,6 +177,24 @@ def signoff_figures(folder, corner):
     return figures, checks
 
 
+def signoff_layout(report_path, layout):
+    """Line on whether the sign-off judged the views' DEF, and a fault if not."""
+    digest = hashlib.sha256()
+    with open(layout, "rb") as design:
+        for block in iter(lambda: design.read(1 << 20), b""):
+            digest.update(block)
+    with open(report_path) as report:
+        inputs = json.load(report).get("inputs", {})
+    judged = {path: value for path, value in inputs.items() if path.endswith(".def")}
+    if not judged:
+        raise Missing(f"{report_path} names no DEF among its inputs")
+    same = [path for path, value in judged.items() if value == digest.hexdigest()]
+    if same:
+        return f"layout: the sign-off judged {same[0]}, equal to {layout}", None
+    return None, (f"layout: the sign-off did not judge {layout}, but {', '.join(sorted(judged))}, "
+                  "whose content differs")
+
+
 # ====================================================================
 # Comparison
 # ====================================================================
@@ -192,10 +212,18 @@ def main():
     parser.add_argument("slow_view", help="port_timing.tcl table of the slow view")
     parser.add_argument("fast_view", help="port_timing.tcl table of the fast view")
     parser.add_argument("signoff", help="the sign-off's timing/func folder")
+    parser.add_argument("--layout", required=True, help="the final DEF that the views were made from")
+    parser.add_argument("--signoff-report", required=True, help="the sign-off's report.json")
     arguments = parser.parse_args()
 
     lines = []
     faults = []
+    try:
+        line, fault = signoff_layout(arguments.signoff_report, arguments.layout)
+        lines += [line] if line else []
+        faults += [fault] if fault else []
+    except (OSError, ValueError, AttributeError, Missing) as error:
+        faults.append(f"layout: {error}")
     views = {}
     signoff = {}
     for corner, path in ((SLOW, arguments.slow_view), (FAST, arguments.fast_view)):
@@ -263,7 +291,7 @@ def main():
             verdict = (f"VIEWS PASS: {len(rows) - 1} rows within {LIMIT_SHARE:.0%} or "
                        f"{LIMIT_FLOOR * 1e3:.0f} ps of the sign-off")
         report.write(verdict + "\n")
-    print("\n".join(rows))
+    print("\n".join([line for line in lines + faults if line.startswith("layout: ")] + rows))
     print(verdict)
     return 1 if faults else 0
 
