@@ -10,6 +10,7 @@ classes must add up to the sign-off's total within 0.1%.
 
 import argparse
 import collections
+import hashlib
 import json
 import os
 import re
@@ -79,8 +80,13 @@ CLOCK_LEVELS = [
     ("tree_inner", "Tree builder, upper levels", r"clkbuf_(?!leaf_)\w+"),
     ("tree_leaf", "Tree builder, leaf buffers", r"clkbuf_leaf_\d+_\w+"),
     ("gate", "Clock gates", None),
+    ("spare_gate", "Spare clock gates", None),
 ]
 LEVEL_PATTERNS = [(level, re.compile(pattern + r"$")) for level, _, pattern in CLOCK_LEVELS if pattern]
+
+# Levels that a layout may lack, which are left out of its table then
+OPTIONAL_LEVELS = {"spare_gate"}
+SPARE_NAME = re.compile(r"spare_\d+_")
 
 
 def family_of(cell):
@@ -102,7 +108,7 @@ def classify(rows):
             if not in_network:
                 raise BreakdownError(f"{row['instance']}: clock gate outside the clock network")
             row["class"] = "clock_gate"
-            row["clock_level"] = "gate"
+            row["clock_level"] = "spare_gate" if SPARE_NAME.match(row["instance"]) else "gate"
         elif in_network:
             if family not in ("buffer", "inverter"):
                 raise BreakdownError(f"{row['instance']}: {row['cell']} in the clock network can't be classified")
@@ -303,6 +309,26 @@ def enable_table(rows, enables_path):
 
 
 # ====================================================================
+# Open rates of the clock gates
+# ====================================================================
+def gate_rates(rows, gates_path):
+    """Share of its clock's edges that each gate passes, from the
+    transitions of its clock and gated clock pins."""
+    entries = {entry["instance"]: entry for entry in read_tsv(gates_path, "instance")}
+    gates = [row for row in rows if row["class"] == "clock_gate"]
+    for row in gates:
+        entry = entries.pop(row["instance"], None)
+        if entry is None:
+            raise BreakdownError(f"{row['instance']}: clock gate without pin activity")
+        clock, gated = float(entry["clock_hz"]), float(entry["gated_hz"])
+        if clock <= 0:
+            raise BreakdownError(f"{row['instance']}: the clock of the gate never toggles")
+        row["open_rate"] = gated / clock
+    if entries:
+        raise BreakdownError(f"{len(entries)} gates of {gates_path} are not clock gates of the table")
+
+
+# ====================================================================
 # Tables
 # ====================================================================
 def milliwatts(value):
@@ -339,6 +365,7 @@ def class_sums(rows):
 
 
 def report(rows, signoff, out_dir):
+    summary = []
     total = sum(row["total_w"] for row in rows)
     sums = class_sums(rows)
     class_total = sum(entry[2] + entry[3] + entry[4] for entry in sums.values())
@@ -351,7 +378,15 @@ def report(rows, signoff, out_dir):
         lines.append([label, count if name != "flop_clock" else ".", f"{area:,.0f}" if name != "flop_clock" else ".",
                       milliwatts(internal), milliwatts(switching), milliwatts(dynamic), milliwatts(leakage),
                       milliwatts(dynamic + leakage), f"{(dynamic + leakage) / class_total * 100:.1f}"])
+        figures = {"internal_w": internal, "switching_w": switching, "leakage_w": leakage,
+                   "total_w": dynamic + leakage}
+        if name != "flop_clock":
+            figures.update(cells=count, area_um2=area)
+        summary += [("class", name, label, figure, value) for figure, value in figures.items()]
     leakage_total = sum(entry[4] for entry in sums.values())
+    summary += [("total", "classes", "Class sum", "total_w", class_total),
+                ("total", "signoff", "Sign-off total", "total_w", signoff["power_mw"] * 1e-3),
+                ("total", "signoff_clock", "Sign-off clock group", "total_w", signoff["clock_power_mw"] * 1e-3)]
     lines.append(["Total", len(rows), f"{sum(row['area_um2'] for row in rows):,.0f}",
                   milliwatts(sum(entry[2] for entry in sums.values())),
                   milliwatts(sum(entry[3] for entry in sums.values())),
@@ -386,6 +421,10 @@ def report(rows, signoff, out_dir):
                           milliwatts(entry["clock_tree"] + entry["clock_gate"]),
                           milliwatts(entry["data_buffer"]), milliwatts(entry["logic"] + entry["physical"]),
                           milliwatts(entry["total"]), milliwatts(clock)])
+            figures = {"cells": int(entry["cells"]), "area_um2": entry["area"], "total_w": entry["total"],
+                       "clock_w": clock}
+            figures.update({f"{part}_w": entry[part] for part, _ in CLASSES})
+            summary += [("unit", unit, label, figure, value) for figure, value in figures.items()]
         unknown = set(unit_sums) - {unit for unit, _ in UNIT_NAMES}
         if unknown:
             raise BreakdownError(f"units without a row: {sorted(unknown)}")
@@ -412,15 +451,25 @@ def report(rows, signoff, out_dir):
             entry[5][row["cell"]] += 1
         lines = []
         for level, label, _ in CLOCK_LEVELS:
+            if level in OPTIONAL_LEVELS and level not in level_sums:
+                continue
             count, area, internal, switching, level_total, cells = level_sums.get(level, [0, 0, 0, 0, 0, {}])
             lines.append([label, count, f"{area:,.0f}", milliwatts(internal), milliwatts(switching),
                           milliwatts(level_total)])
+            figures = {"cells": count, "area_um2": area, "internal_w": internal, "switching_w": switching,
+                       "total_w": level_total}
+            summary += [("level", level, label, figure, value) for figure, value in figures.items()]
         network = [row for row in rows if row["clock_level"] != "-"]
         lines.append(["Clock network", len(network), f"{sum(row['area_um2'] for row in network):,.0f}",
                       milliwatts(sum(row["internal_w"] for row in network)),
                       milliwatts(sum(row["switching_w"] for row in network)),
                       milliwatts(sum(row["total_w"] for row in network))])
         flops = [row for row in rows if row["class"] == "flop"]
+        summary += [("level", "network", "Clock network", "cells", len(network)),
+                    ("level", "network", "Clock network", "area_um2", sum(row["area_um2"] for row in network)),
+                    ("level", "network", "Clock network", "total_w", sum(row["total_w"] for row in network)),
+                    ("level", "flop_pins", "Flop clock pins", "cells", len(flops)),
+                    ("level", "flop_pins", "Flop clock pins", "total_w", clock_pins(flops))]
         lines.append(["Flop clock pins", len(flops), ".",
                       milliwatts(sum(float(row["clock_pin_internal_w"]) for row in flops)), ".",
                       milliwatts(sum(float(row["clock_pin_internal_w"]) for row in flops))])
@@ -460,6 +509,12 @@ def report(rows, signoff, out_dir):
                           len(ungated), len(enabled) + len(unmatched),
                           f"{(len(enabled) + len(unmatched)) / len(ungated) * 100:.1f}" if ungated else ".",
                           mean, len(unmatched), milliwatts(clock_pins(gated)), milliwatts(clock_pins(ungated))])
+            figures = {"flops": len(unit_flops), "gated": len(gated), "ungated": len(ungated),
+                       "enable": len(enabled) + len(unmatched), "pins_gated_w": clock_pins(gated),
+                       "pins_ungated_w": clock_pins(ungated)}
+            if shares:
+                figures["loads"] = sum(shares) / len(shares)
+            summary += [("gating", unit, label, figure, value) for figure, value in figures.items()]
             groups = collections.defaultdict(list)
             for row in enabled:
                 base = FLOP_NAME.match(row["instance"]).group("base")
@@ -483,7 +538,75 @@ def report(rows, signoff, out_dir):
                     lines, [29, 5, 5, 7, 7, 6, 8, 5, 9, 10, 12])
         write_table(handle, "Load enables of the ungated registers",
                     ["Unit", "Register", "Bits", "Clock", "Loads"], enable_rows, [29, 36, 4, 8, 6])
+        summary += gate_tables(handle, rows)
+
+    with open(os.path.join(out_dir, "summary.tsv"), "w") as handle:
+        handle.write("# generated by scripts/power/breakdown.py\n")
+        handle.write("table\tkey\tlabel\tfigure\tvalue\n")
+        for table, key, label, figure, value in summary:
+            handle.write(f"{table}\t{key}\t{label}\t{figure}\t{value!r}\n")
     return deviation
+
+
+def gate_tables(handle, rows):
+    """Clock gates by unit and by name, with the share of the edges that
+    they pass and the power of what they drive"""
+    by_name = {row["instance"]: row for row in rows}
+    gates = [row for row in rows if row["class"] == "clock_gate"]
+    below = collections.defaultdict(lambda: {"flops": 0, "pins": 0.0, "tree": 0.0})
+    for row in rows:
+        if row["gate"] == "-":
+            continue
+        if row["gate"] not in by_name:
+            raise BreakdownError(f"{row['instance']}: its gate {row['gate']} is not in the table")
+        entry = below[row["gate"]]
+        if row["class"] == "flop":
+            entry["flops"] += 1
+            entry["pins"] += float(row["clock_pin_internal_w"])
+        elif row["class"] == "clock_tree":
+            entry["tree"] += row["total_w"]
+
+    summary = []
+    lines = []
+    for unit, label in UNIT_NAMES:
+        unit_gates = [row for row in gates if row["unit"] == unit]
+        if not unit_gates:
+            continue
+        flops = sum(below[row["instance"]]["flops"] for row in unit_gates)
+        rate = sum(row["open_rate"] * below[row["instance"]]["flops"] for row in unit_gates) / flops if flops else 0.0
+        figures = {"gates": len(unit_gates), "flops": flops, "open_rate": rate,
+                   "gate_w": sum(row["total_w"] for row in unit_gates),
+                   "tree_w": sum(below[row["instance"]]["tree"] for row in unit_gates),
+                   "pins_w": sum(below[row["instance"]]["pins"] for row in unit_gates)}
+        summary += [("gates", unit, label, figure, value) for figure, value in figures.items()]
+        lines.append([label, len(unit_gates), flops, f"{rate:.3f}", milliwatts(figures["gate_w"]),
+                      milliwatts(figures["tree_w"]), milliwatts(figures["pins_w"])])
+    flops = sum(below[row["instance"]]["flops"] for row in gates)
+    rate = sum(row["open_rate"] * below[row["instance"]]["flops"] for row in gates) / flops if flops else 0.0
+    lines.append(["Total", len(gates), flops, f"{rate:.3f}", milliwatts(sum(row["total_w"] for row in gates)),
+                  milliwatts(sum(below[row["instance"]]["tree"] for row in gates)),
+                  milliwatts(sum(below[row["instance"]]["pins"] for row in gates))])
+    write_table(handle, "Clock gates by unit, with the flops and tree cells below them (mW)",
+                ["Unit", "Gates", "Flops", "Open", "Gates mW", "Tree below", "Flop pins"],
+                lines, [29, 5, 5, 5, 8, 10, 9])
+
+    # Gates of the four slices and the spare gates share a row each.
+    groups = collections.defaultdict(list)
+    for row in gates:
+        name = re.sub(r"^g_slice\[\d\]", "g_slice[N]", row["instance"])
+        name = re.sub(r"^spare_\d+_", "spare_N_", name)
+        groups[name].append(row)
+    lines = []
+    order = {unit: position for position, (unit, _) in enumerate(UNIT_NAMES)}
+    for name, members in sorted(groups.items(), key=lambda item: (order[item[1][0]["unit"]], item[0])):
+        rates = [row["open_rate"] for row in members]
+        lines.append([name, len(members), sum(below[row["instance"]]["flops"] for row in members),
+                      f"{min(rates):.3f}", f"{max(rates):.3f}",
+                      milliwatts(sum(row["total_w"] + below[row["instance"]]["tree"]
+                                     + below[row["instance"]]["pins"] for row in members))])
+    write_table(handle, "Clock gates by name, open rates and power with the cells below them",
+                ["Gate", "Count", "Flops", "Open min", "Open max", "mW"], lines, [49, 5, 5, 8, 8, 6])
+    return summary
 
 
 def read_signoff(signoff_dir):
@@ -506,19 +629,58 @@ def read_signoff(signoff_dir):
     return {"power_mw": figures["power_mw"], "clock_power_mw": figures["clock_power_mw"], "clock_group": group}
 
 
+def checksum(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def check_inputs(signoff_dir, layout, design_file):
+    """The layout and the RTL and bench of the design file must be the
+    files whose checksums the sign-off lists as its inputs."""
+    report_path = os.path.join(signoff_dir, "report.json")
+    if not os.path.exists(report_path):
+        raise BreakdownError(f"can't read {report_path}")
+    inputs = json.load(open(report_path)).get("inputs")
+    if not inputs:
+        raise BreakdownError(f"{report_path} lists no inputs")
+    layouts = [value for name, value in inputs.items() if name.endswith(".def")]
+    if checksum(layout) not in layouts:
+        raise BreakdownError(f"{layout} is not the layout that {signoff_dir} measured")
+    design = json.load(open(design_file))
+    for path in [design_file] + design["files"] + design["bench"]["files"]:
+        if inputs.get(path) != checksum(path):
+            raise BreakdownError(f"{path} is not the file that {signoff_dir} ran")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Workload power tables of the routed block.")
-    parser.add_argument("--analysis", required=True)
+    parser.add_argument("--analysis")
     parser.add_argument("--signoff", required=True)
-    parser.add_argument("--enables", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--enables")
+    parser.add_argument("--out")
+    parser.add_argument("--check-layout", help="only check a layout and design file against the sign-off's inputs")
+    parser.add_argument("--check-design", default="design.json")
     arguments = parser.parse_args()
+    if arguments.check_layout:
+        try:
+            check_inputs(arguments.signoff, arguments.check_layout, arguments.check_design)
+        except BreakdownError as error:
+            print(f"POWER ERROR: {error}")
+            sys.exit(1)
+        print(f"POWER INPUTS: {arguments.check_layout} and {arguments.check_design} are the sign-off's")
+        return
+    if not (arguments.analysis and arguments.enables and arguments.out):
+        parser.error("--analysis, --enables and --out are needed for the tables")
     try:
         signoff = read_signoff(arguments.signoff)
         rows = read_tsv(os.path.join(arguments.analysis, "cells.tsv"), "instance")
         classify(rows)
         attribute_units(rows, os.path.join(arguments.analysis, "pins.tsv"))
         enable_table(rows, arguments.enables)
+        gate_rates(rows, os.path.join(arguments.analysis, "gates.tsv"))
         os.makedirs(arguments.out, exist_ok=True)
         deviation = report(rows, signoff, arguments.out)
         with open(os.path.join(arguments.out, "instances.tsv"), "w") as handle:

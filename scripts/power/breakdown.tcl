@@ -101,6 +101,7 @@ proc is_repeater { master } {
 
 array set network {}
 array set sinks {}
+set gates {}
 foreach port_name {clk_core clk_apb} {
   set bterm [$block findBTerm $port_name]
   if { $bterm == "NULL" } {
@@ -143,6 +144,9 @@ foreach port_name {clk_core clk_apb} {
         set below_gate $name
       }
       set network($name) [list $port_name [expr { $stage + 1 }] $driver $gate]
+      if { [$inst findITerm GCLK] != "NULL" } {
+        lappend gates $name
+      }
       if { [$output getNet] != "NULL" } {
         lappend pending [list [$output getNet] [expr { $stage + 1 }] $name $below_gate]
       }
@@ -224,6 +228,21 @@ foreach inst [$block getInsts] {
   }
   puts $table [join [list $name [$master getName] [format %.4f $area] {*}$power($name) \
     $clock_pin_internal $clock $stage $driver $gate $sink_pin] \t]
+}
+close $table
+
+# Clock and gated clock of every gate, in transitions a second, which
+# give the share of the edges that the gate passes
+set table [open $out_dir/gates.tsv w]
+puts $table [join {instance clock_hz gated_hz} \t]
+foreach name $gates {
+  foreach pin_name {CLK GCLK} {
+    if { ![info exists ::so::activity($name.$pin_name)] } {
+      puts "POWER ERROR: the activity file has no $pin_name of the clock gate $name"
+      exit 1
+    }
+  }
+  puts $table [join [list $name [lindex $::so::activity($name.CLK) 0] [lindex $::so::activity($name.GCLK) 0]] \t]
 }
 close $table
 
