@@ -216,9 +216,10 @@ early: $(PLACED_DEF)
 power-sources: $(FINAL_DIR)/$(DESIGN).def
 	python3 scripts/power_sources.py $< signoff/sched_power.toml
 
-# Whole sign-off of A0 and A1 from the committed files, with the
-# project's own checks. The A1 respin is built on the routed A0 layout.
-# SIGNOFF_FLAGS may add --record or --release.
+# Whole sign-off of A0, A1 and B0 from the committed files, with the
+# project's own checks. The A1 respin is built on the routed A0 layout,
+# and B0 from its own RTL in build/b0. SIGNOFF_FLAGS may add --record or
+# --release.
 SIGNOFF_FLAGS ?=
 
 signoff: gds power-sources clock-report check-floorplan xcheck xcheck-fault
@@ -226,16 +227,22 @@ signoff: gds power-sources clock-report check-floorplan xcheck xcheck-fault
 	$(MAKE) --no-print-directory a1-rtl a1-synth a1 a1-equiv a1-equiv-fault a1-scan clamp-proof clamp-proof-fault
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=build/a1/final/$(DESIGN).v \
 	    XCHECK_NETLIST_DIR=$(CHECKS_DIR)/xcheck_netlist_a1
-	$(MAKE) --no-print-directory xor xor-fault views views-fault
+	$(MAKE) --no-print-directory xor xor-fault views views-fault release-defs release-defs-fault
+	$(MAKE) --no-print-directory b0-rtl b0-gates b0-gates-fault b0-proof b0-proof-fault b0-xcheck b0-gds
+	$(MAKE) --no-print-directory b0-clock-report b0-check-floorplan b0-check-floorplan-fault b0-power-sources \
+	    b0-scan-shift b0-xcheck-netlist b0-equiv b0-spare-eco b0-spare-eco-fault views-b0
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(LATE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	signoff run signoff/$(DESIGN)_a1.toml -j $(LATE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_a1 || status=1; \
-	$(MAKE) --no-print-directory views-compare views-compare-fault power-breakdown power-breakdown-fault || status=1; \
+	signoff run signoff/$(DESIGN)_b0.toml -j $(LATE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_b0 || status=1; \
+	$(MAKE) --no-print-directory views-compare-all views-compare-fault power-breakdown power-breakdown-fault \
+	    b0-power-breakdown power-compare || status=1; \
 	exit $$status
 
-ci: equiv early check-floorplan xcheck xcheck-fault a1-rtl
+ci: equiv early check-floorplan xcheck xcheck-fault a1-rtl b0-rtl
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	signoff run signoff/$(DESIGN)_a1.toml --only lock,design,bench --out build/signoff/ci_a1
+	signoff run signoff/$(DESIGN)_b0.toml --only lock,design,bench --out build/signoff/ci_b0
 
 # Hand-off views, added checks and the A1 respin
 include $(wildcard mk/*.mk eco/*.mk)
