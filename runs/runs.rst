@@ -34,6 +34,11 @@ area without macros. A dot means that the stage was not reached.
    15   Views at their corners' RC       hand-off views        .         .           .         .         .      .
    16   Workload power breakdown         power analysis        .         .           .         .         .      .
    17   Release 1.0.1 of A0 and A1       release sign-off      +0.156    0.0         +0.074    0         0      728,177
+   18   B0 enable rates, power patch     RTL, bench, proof     .         .           .         .         .      .
+   19   B0 clock tree trials             clock tree            +0.748    0.0         +0.100    .         .      .
+   20   B0 trial spare-flop ECO          ECO reroute           +0.608    .           +0.057    .         0      .
+   21   B0 workload power breakdown      power analysis        .         .           .         .         .      .
+   22   B0 to GDS and sign-off           GDS, sign-off         +0.362    0.0         +0.051    0         0      711,076
    ===  ===============================  ====================  ========  ==========  ========  ========  =====  ==========
 
 Runs 8 and 9 give the sign-off's slack check alone, and their DRC count is
@@ -44,3 +49,7 @@ marker (the KLayout DRC deck found none). Run 4's WNS before the placement repai
 overflow is that of a trial global route on Metal1 to Metal5 with the flow's
 layer adjustments. Synthesis slacks are the synthesis tool's own estimate,
 before any repair. Areas of runs 1 and 3 are synthesized areas, and that of run 4 is the placed area with scan flops, ties, spares and repair buffers.
+
+Run 19's slacks are the layout tool's own after repair at the clock tree
+stage on B0's placement, and run 20's those of the ECO's own extraction.
+Run 22's are the sign-off's, of the second B0 layout.
