@@ -512,7 +512,10 @@ load the count's next value on every edge, which equals their own value
 outside the clears, so they always equal the count and hold whenever it
 holds. ``counting`` is ``(state == INIT) | (state == CLEAR)``, the select of
 the count's multiplexer in A1. The path queue's gates ``u_output0_gate`` and
-``u_output1_gate`` serve ``output_data[0]`` and ``output_data[1]``.
+``u_output1_gate`` serve ``output_data[0]`` and ``output_data[1]``. The pair
+is declared as a packed vector with A1's bit order, because an array of two
+words on two clocks reads as a memory, which the sign-off's RTL reader can't
+map (run 22).
 
 15.1 Enable timing
 ------------------
@@ -553,3 +556,31 @@ these registers would load in every cycle of test mode. A write to ``START``
 would then be lost at the next transfer, and the path queue's fill count
 would count down from 0 and raise ``path_valid`` in the clear after a reset.
 The reset synchronizers' bypass and the gates of A0 are unchanged.
+
+15.4 Spare clock gates
+----------------------
+
+Each spare cluster of section 13 holds one more cell in B0, an
+``sg13g2_slgcp_1`` of the cluster's clock domain in front of its two spare
+flops. Its test input is ``scan_mode`` and its enable is ``scan_en``, so the
+spare flops stop in operation and shift and capture in test. A tie low on the
+enable would stop them as well, but the sign-off's timer passes no clock
+through a gate with a constant enable, whatever its test input, and left the
+200 spare flops unclocked in both modes, with 154 scan inputs behind them
+unconstrained (run 22). A metal ECO that needs a spare flop moves the gate's
+enable to the cluster's tie high, or to its own logic (run 20). The clusters
+take 4.79% of the cell area with their gates.
+
+15.5 Clock tree
+---------------
+
+B0 keeps the trunk, rows and taps of section 14 and changes what lies below
+them (run 19). The tree builder uses inverters of the 2x to 8x size, whose
+internal power is about a third of a buffer's of the same drive, with a slew
+aim of 0.15 ns. The gated trees are held once built, so that the tap trees
+built through the gates don't resize them. Gate taps drive up to 64 gates
+through the tree builder, a spare gate is a sink of its register tap, and a
+gated branch that arrives after every register tap is moved up its tap's
+tree. The balance chains end at the latest branch and start with delay
+cells, and the tap and gate buffers are sized after the chains. The APB tree
+is built behind the two bridge gates as well.
