@@ -183,6 +183,45 @@ by unit in the table below (``clk_apb`` edges for the APB bridge).
 The figures rest on the sign-off's reading of the flops' clock pin tables,
 which may overstate the clock pins by up to 3.7 mW (run 16, section 7).
 
+B0 draws 19.859 mW at the same workload and corner, 7.522 mW less than A0
+(run 22 for the total, run 21 for the split). The clock network and the
+flops' clock pins take 10.757 mW of it, where A0's took 18.170. The power by
+class of the two revisions is given in the table below.
+
+.. table:: Power by class, A0 and B0, typical corner, workload
+
+   ===============================  ========  ========  ========
+   Class                            A0 (mW)   B0 (mW)   Change
+   ===============================  ========  ========  ========
+   SRAM macros (10)                 6.954     6.954     0.000
+   Flops, clock pins                8.454     4.295     -4.159
+   Flops, data side                 0.980     0.981     +0.001
+   Clock tree cells                 9.545     6.016     -3.529
+   Clock gates (46, B0 173)         0.171     0.445     +0.275
+   Data buffers and delay cells     0.430     0.395     -0.035
+   Logic, inverters and ties        0.847     0.773     -0.074
+   Total                            27.381    19.859    -7.522
+   ===============================  ========  ========  ========
+
+B0's clock network by level is given in the table below, beside A0's. The
+101 spare gates are shut in operation, and 95.5% of B0's flops are behind a
+gate, where A0 had 80.7%.
+
+.. table:: Clock network by level, A0 and B0
+
+   ====================================  =========  =========  ========  ========
+   Level                                 um2 A0     um2 B0     A0 mW     B0 mW
+   ====================================  =========  =========  ========  ========
+   Trunk, rows, taps, SRAM drivers       1,433      1,467      1.412     1.473
+   Gate buffers                          668        1,283      0.076     0.124
+   Balance chains                        2,263      3,273      0.924     1.293
+   Tree builder, upper levels            10,602     6,978      3.344     1.534
+   Tree builder, leaf cells              25,970     13,554     3.788     1.592
+   Clock gates                           1,419      2,221      0.171     0.235
+   Spare clock gates                     .          3,115      .         0.210
+   Clock network                         42,354     31,892     9.716     6.462
+   ====================================  =========  =========  ========  ========
+
 5. Routing
 ==========
 
@@ -226,11 +265,35 @@ state and the register file (``build/a1/final/spares.txt`` and ``nets.txt``
 list them). The port timing and the clock trees are those of A0, and the
 sign-off figures of each revision are given in the README.
 
+
+B0 is a full-layer respin with A1's function. Its outline, pins, macro places
+and orientations, grid and feed points are A0's, which the floorplan check
+holds against A0's DEF, and its port timing comes from its own layout. Its
+clock reaches the flops later at the slow corner than A0's, at a mean of
+2.000 ns in the sign-off (run 22), and the APB clock at 0.786 ns. The
+differences seen by the chip are given in the table below.
+
+.. table:: A0 and B0 to the chip
+
+   ==================================  ==================  ==================
+   Item                                A0                  B0
+   ==================================  ==================  ==================
+   Function at the ports               A0                  A1's
+   Power, workload, typical corner     27.4 mW             19.9 mW
+   Static drop inside the block        1.63%               1.05%
+   Mean clock arrival, slow, core      .                   2.000 ns
+   Mean clock arrival, slow, APB       .                   0.786 ns
+   Spare flops usable by a metal ECO   on ungated leaves   behind a spare gate
+                                                           whose enable the ECO
+                                                           moves in metal
+   ==================================  ==================  ==================
+
 8. Hand-off views
 =================
 
-``make views`` builds the views of both revisions from their routed layouts
-as they stand, and ``make views-a0`` or ``make views-a1`` builds one. The
+``make views`` builds the views of A0 and A1 from their routed layouts as
+they stand, ``make views-a0`` or ``make views-a1`` builds one, and ``make
+views-b0`` builds B0's in ``build/views/b0``. The
 layout flow is not started from here, so a revision whose layout is missing
 stops with a message before any tool runs. The views are built, not
 committed. The files lie under ``build/views/a0`` and ``build/views/a1`` as
