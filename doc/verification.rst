@@ -306,3 +306,43 @@ once there are four slices. FLW 82 depends on where the gated registers are
 placed, not on the floorplan, and no case reaches it. With the registers of
 three planner gates moved into the cluster of the copy gates, the tap sites
 moved with them and split the gates (7 and 2, then 5 and 4).
+
+8. B0
+=====
+
+B0 runs the locked bench of A1 unchanged, with A1's twelve runs, on its RTL
+and on both of its netlists in the sign-off (run 22). The bench takes no new
+test while it is locked. B0's coverage is 99.8% of lines and 99.3% of
+branches, and its mutant draws catch 28 of 30 and 19 of 20. The survivors are
+A0's two of the first draw and A1's ``u_regs.records_low_full`` without
+reset, which no locked run reaches (``tb/pending``).
+
+Beyond the bench, the checks of B0 are given in the table below. Each was
+seen to fail on its planted case.
+
+.. table:: B0 checks
+
+   ===========================  ===============================================  ===============================
+   Check                        What it shows                                    Failing case
+   ===========================  ===============================================  ===============================
+   ``make b0-gates``            Every new gate serves flops of one A1 enable,     Interrupt enables moved onto
+                                at least 8, and its enable equals theirs         the ``POWER`` gate
+   ``make b0-proof``            Each of the nine changed units equals A1 with    A wider enable on the path
+                                each gate taken as a load enable and             queue's second output register
+                                ``scan_en`` at 0
+   ``make b0-equiv``            The routed B0 netlist equals the B0 RTL          Through the A1 recipe's case
+   ``make b0-check-floorplan``  Outline, pins, macros, grid and keep-outs are    A spare gate's enable on the
+                                A0's, B0's utilization, and every spare flop     cluster's tie low
+                                behind its own spare gate
+   ``make b0-spare-eco``        A trial ECO that opens one spare gate and loads  The spare flop loaded from
+                                its flop is equal to its patched RTL             another bit
+   ``make b0-scan-shift``       Every chain of the routed B0 shifts, the spare   Through A0's case
+                                flops included
+   ===========================  ===============================================  ===============================
+
+The proof against A1 runs unit by unit. A proof of the whole block was
+undecided after 1,400 s and is not claimed. Shift mode, with ``scan_en`` at 1,
+is outside the proof and is covered by the scan shift check alone. The trial
+ECO's proof adds an output ``spare_probe`` to both designs, because the
+equivalence checker drops a register that no output shows, and without it a
+flop loaded from the wrong bit passed.
