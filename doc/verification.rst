@@ -153,8 +153,10 @@ draw survive on A0, and no test at the ports can tell them from the design:
   through a flop before ``INT_STATUS``, so an event caused after
   ``apb_ready`` rises meets the last repeated write in the same cycle at the
   latest, and it wins there as section 8 of the interface specification
-  requires. An event inside the transfer can be cleared, but the
-  specification does not give the cycle in which a write takes effect. The
+  requires. An event inside the transfer can be cleared. Release 1.1 gives
+  the cycle in which a write takes effect (interface specification, section
+  8), and a simulation outside the bench saw the mutant break it, but the
+  bench is locked and takes no new test, so the mutant still survives. The
   A1 underrun flag is set in the underrun cycle itself, and the underrun
   run catches the mutant with it (section 6).
 - Mutant 92, ``~wen_a`` stuck at 1 in the capture enable of slice 0's bank
