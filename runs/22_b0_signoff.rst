@@ -13,7 +13,32 @@ signed off. The first showed three faults, and the second passed every check
 but the record, which needs a first ``--record`` run. The power goal of 23.0
 mW was met on both.
 
-1. First B0 layout
+1. Placement and global route
+=============================
+
+B0 was judged at placement before it was routed, with the patch as first
+written. Its figures against A0's in the same flow are given in the table
+below. The worst unrepaired paths ran from the age macro's capture register
+into slice 3's partial sums through weak cells, and the placement repair
+cleared them. A trial global route of B0 on the stock tree, with the flow's
+layer adjustments, left 106 gcell edges over capacity by 148 tracks, where
+A0 left 143 by 226, all south-west of the path queue macro in both. The
+detailed router resolved these on both revisions.
+
+.. table:: B0 at placement
+
+   ======================================  ==================  ==================
+   Figure                                  A0                  B0
+   ======================================  ==================  ==================
+   Utilization at the floorplan            56.02%              55.54%
+   Cell area at the floorplan (um2)        656,718             651,141
+   Placed WNS, TNS before repair (ns)      -1.94, -91.6        -2.76, -328.1
+   Placed WNS after setup repair (ns)      .                   +0.761
+   Spare clusters, farthest cell (um)      100, 92.3           100, 91.1
+   Global route overflow, trial            143 edges           106 edges
+   ======================================  ==================  ==================
+
+2. First B0 layout
 ==================
 
 The first layout was routed at commit 7268fb2, with the power patch as
@@ -43,7 +68,7 @@ The causes and fixes were these:
   spare gate's enable is now ``scan_en``, which is low in operation and free
   in the functional constraints (commit 77f46f5).
 
-2. Second B0 layout
+3. Second B0 layout
 ===================
 
 The second layout was routed at commit 86d46f8, with the tree of run 19,
@@ -83,7 +108,7 @@ layout passed: the equivalence check of the routed netlist against the B0 RTL
 the four-state check of the routed netlist, the floorplan check and its
 failing case, and the feed points, which equal A0's.
 
-3. Clock report
+4. Clock report
 ===============
 
 The project's clock report of the second layout (``make b0-clock-report``,
@@ -121,7 +146,7 @@ behind the two new bridge gates and the APB tree has no balance. The sign-off
 passed its own clock checks, port skew and slew. All four misses stand in
 ``tb/pending``.
 
-4. Not checked
+5. Not checked
 ==============
 
 The second layout's sign-off had no record row, so its figures were not
