@@ -51,7 +51,17 @@ output, 1.656 against 1.650 ns), against a limit of 2% or 20 ps.
 2. Release runs
 ===============
 
-RELEASE_RUNS
+The three release runs passed on the build of section 1, with the release
+bars applied, nothing of the sign-off open, and the lock, the goals and the
+recorded figures judged::
+
+   SIGNOFF PASS sched: 30 passed; not applicable: frozen, rebuilt, levels, faults      (1,038 s)
+   SIGNOFF PASS sched_a1: 31 passed; not applicable: rebuilt, levels, faults          (1,126 s)
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS sched_b0: 30 passed; not applicable: frozen, rebuilt, levels, faults   (1,065 s)
+
+B0's goals include its power goal of 23.0 mW, met at 19.859 mW.
 
 3. CI
 =====
