@@ -128,6 +128,246 @@ proc input_loads { net } {
 }
 
 # ------------------------------------------------------------------
+# Trees built here (SCHED_OWN_TREES)
+# ------------------------------------------------------------------
+# The tree builder gave B0's gated trees 6.3 registers a leaf, mostly on
+# 8x inverters, and up to four levels, with edges of 35 to 65 ps where it
+# aims at 150. With SCHED_OWN_TREES the trees below the gates and the
+# register taps are built here instead: two levels of inverters, whose
+# clusters are cut in halves along their longer side until each holds
+# at most eight pins within a span, with buffers above them where a
+# driver would have more than eight loads. Every cell then takes the
+# smallest size that keeps its edge within the aim, and the cells under
+# one driver are evened out by size. Spare gates get taps of their own.
+set own_trees [expr { [info exists ::env(SCHED_OWN_TREES)] && $::env(SCHED_OWN_TREES) == 1 }]
+set ::own_cells [dict create leaf {} upper {} spare {} mid {}]
+set ::own_count 0
+if { $own_trees } {
+  set ::own_flop_levels [list [list leaf sg13g2_inv_4 $::env(SCHED_LEAF_SPAN)] \
+                              [list upper sg13g2_inv_8 1e9]]
+  set ::own_spare_levels [list [list spare sg13g2_buf_2 $::env(SCHED_SPARE_SPAN)]]
+  set ::own_top_level [list mid sg13g2_buf_4 $::env(SCHED_TOP_SPAN)]
+}
+
+# Items are {x y object}. A set of more than max_pins is cut in the
+# ratio of the clusters that it needs, so that clusters come out even.
+proc split_clusters { items max_pins max_span } {
+  set count [llength $items]
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { $count <= $max_pins && $width + $height <= $max_span } {
+    return [list $items]
+  }
+  if { $count == 1 } {
+    return [list $items]
+  }
+  set axis [expr { $width >= $height ? 0 : 1 }]
+  set sorted [lsort -real -index $axis $items]
+  if { $count > $max_pins } {
+    set clusters [expr { ($count + $max_pins - 1) / $max_pins }]
+    set first [expr { round(double($count) * ($clusters / 2) / $clusters) }]
+  } else {
+    set first [expr { $count / 2 }]
+  }
+  return [concat [split_clusters [lrange $sorted 0 [expr { $first - 1 }]] $max_pins $max_span] \
+                 [split_clusters [lrange $sorted $first end] $max_pins $max_span]]
+}
+
+# One cell at a location that takes over the given loads, which share a
+# net; its input joins that net. insert_buffer takes no inverter. The
+# new net gets a name of its own, since a netlist can't give a cell and
+# a wire the same name.
+proc add_tree_cell { name cell loads location } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set parent [[lindex $loads 0] getNet]
+  incr ::own_count
+  set cell_name ctree_${name}_$::own_count
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $cell_name]
+  lassign $location x y
+  $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ctree_net_$::own_count]
+  $net setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  set output [$inst findITerm Y]
+  if { $output == "NULL" } {
+    set output [$inst findITerm X]
+  }
+  $output connect $net
+  [$inst findITerm A] connect $parent
+  return $inst
+}
+
+# The pin nearest the centroid, which lies where cells can stand: a
+# centroid between the banks of a slice was legalized up to 270 um from
+# half of its loads.
+proc medoid { points } {
+  set center [centroid $points]
+  set best [lindex $points 0]
+  foreach point $points {
+    if { [distance $point $center] < [distance $best $center] } {
+      set best $point
+    }
+  }
+  return $best
+}
+
+# Levels below a driver's net for the given sinks. Each level is a list
+# {kind cell span}: its cells take clusters of up to eight pins within
+# the span. Buffers of the top kind, on clusters within its span, are
+# added until the driver has at most eight loads.
+proc build_levels { name sinks levels top } {
+  set items [lmap iterm $sinks { concat [pin_location $iterm] [list $iterm] }]
+  lappend levels $top
+  set level 0
+  while { 1 } {
+    if { $level >= [llength $levels] - 1 && [llength $items] <= 8 } {
+      return
+    }
+    lassign [lindex $levels [expr { min($level, [llength $levels] - 1) }]] kind cell span
+    set clusters [split_clusters $items 8 $span]
+    if { $level >= [llength $levels] - 1 && [llength $clusters] == [llength $items] } {
+      set clusters [split_clusters $items 8 1e9]
+    }
+    set inputs {}
+    foreach cluster $clusters {
+      set location [medoid [lmap item $cluster { lrange $item 0 1 }]]
+      set inst [add_tree_cell $kind $cell [lmap item $cluster { lindex $item 2 }] $location]
+      dict lappend ::own_cells $kind $inst
+      lappend inputs [concat $location [list [$inst findITerm A]]]
+    }
+    set items $inputs
+    incr level
+    if { $level > 6 } {
+      utl::error FLW 83 "Tree $name needs more than six levels."
+    }
+  }
+}
+
+# Largest edge at the pins that a cell drives, slow corner
+proc driven_slew { inst } {
+  set output [$inst findITerm Y]
+  if { $output == "NULL" } {
+    set output [$inst findITerm X]
+  }
+  set worst 0.0
+  foreach iterm [[$output getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set slew [get_property [get_pins [$iterm getName]] slew_max]
+    if { [string is double -strict $slew] } {
+      set worst [expr { max($worst, $slew) }]
+    }
+  }
+  return $worst
+}
+
+# Each cell takes the smallest size whose edges stay within the aim.
+proc size_by_slew { cells sizes aim } {
+  set chosen [lmap inst $cells { list }]
+  foreach size [lreverse $sizes] {
+    set master [[ord::get_db] findMaster $size]
+    foreach inst $cells {
+      set hold [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster $master
+      $inst setDoNotTouch $hold
+    }
+    estimate_parasitics -placement
+    set chosen [lmap inst $cells pick $chosen {
+      expr { $pick == "" || [driven_slew $inst] <= $aim ? $master : $pick }
+    }]
+  }
+  set counts [dict create]
+  foreach inst $cells master $chosen {
+    set hold [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $hold
+    dict incr counts [$master getName]
+  }
+  puts "Sized [llength $cells] cells against an edge of $aim ns: $counts"
+}
+
+# Middle arrival at the registers below a cell
+proc sink_arrival { inst } {
+  set times {}
+  foreach iterm [lindex [clock_network $inst] 0] {
+    set time [arrival $iterm]
+    if { $time != "" } {
+      lappend times $time
+    }
+  }
+  if { [llength $times] == 0 } {
+    return ""
+  }
+  return [expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 }]
+}
+
+# After sizing by edges, the cells under one driver are evened out in
+# rounds: a cell whose registers are later than the median of its
+# siblings by more than the tolerance takes the next larger size, and
+# one that is earlier the next smaller, unless its edge would pass the
+# aim. Siblings share the shift that their sizes cause at the driver,
+# so that a round does not undo the last; evened over a whole tree
+# instead, the sizes swung to and fro. Levels are evened from the
+# leaves up, since a cell's size moves every register below it alike.
+proc even_level { cells sizes aim rounds tolerance } {
+  if { [llength $cells] == 0 } {
+    return
+  }
+  set masters [lmap size $sizes { [ord::get_db] findMaster $size }]
+  set names [lmap master $masters { $master getName }]
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    estimate_parasitics -placement
+    set trees [dict create]
+    foreach inst $cells {
+      set time [sink_arrival $inst]
+      if { $time != "" } {
+        dict lappend trees [[[[$inst findITerm A] getNet] getFirstOutput] getInst] [list $inst $time [driven_slew $inst]]
+      }
+    }
+    set moves 0
+    set worst 0.0
+    dict for {root members} $trees {
+      set times [lsort -real [lmap member $members { lindex $member 1 }]]
+      set median [lindex $times [expr { [llength $times] / 2 }]]
+      set worst [expr { max($worst, [lindex $times end] - [lindex $times 0]) }]
+      foreach member $members {
+        lassign $member inst time slew
+        set index [lsearch -exact $names [[$inst getMaster] getName]]
+        if { $index < 0 } {
+          continue
+        }
+        set step 0
+        if { $slew > $aim || $time > $median + $tolerance } {
+          set step 1
+        } elseif { $time < $median - $tolerance && $slew < 0.7 * $aim } {
+          set step -1
+        }
+        set next [expr { $index + $step }]
+        if { $step != 0 && $next >= 0 && $next < [llength $masters] } {
+          set hold [$inst isDoNotTouch]
+          $inst setDoNotTouch 0
+          $inst swapMaster [lindex $masters $next]
+          $inst setDoNotTouch $hold
+          incr moves
+        }
+      }
+    }
+    puts [format "Even round %d: %d cells in %d trees, trees within %.3f ns before, %d resized" \
+      $round [llength $cells] [dict size $trees] $worst $moves]
+  }
+}
+
+# ------------------------------------------------------------------
 # Bank column and slice channels
 # ------------------------------------------------------------------
 # Bank A of each slice sits above its channel and bank B below it,
@@ -171,6 +411,8 @@ set row_y [dict create]
 foreach slice $slices {
   dict set row_y $slice [expr { ([dict get $channel_bottom $slice] + [dict get $channel_top $slice]) / 2.0 }]
 }
+
+set ::sched_row_y $row_y
 
 set port_box [[lindex [$clock_port getBPins] 0] getBBox]
 set spine_x [microns [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }]]
@@ -227,6 +469,7 @@ foreach iterm [$core_net getITerms] {
 
 # Gates of the APB clock stay in its tree.
 set gated_nets {}
+set gate_buffers {}
 set gate_pins {}
 set branch_gates [dict create]
 foreach inst [$block getInsts] {
@@ -246,12 +489,27 @@ foreach inst [$block getInsts] {
   lassign [centroid [lmap iterm $loads { pin_location $iterm }]] x y
   $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
   lassign [add_buffer clock_gated $gate_cell $loads [list $x $y]] gate_buffer gated_net
+  lappend gate_buffers $gate_buffer
   lappend gated_nets [$gated_net getName]
   lappend gate_pins [$inst findITerm CLK]
   dict set branch_gates [$inst getName] 1
 }
-detailed_placement
-clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated_nets
+if { $own_trees } {
+  foreach net_name $gated_nets {
+    set net [$block findNet $net_name]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend sinks $iterm
+      }
+    }
+    build_levels $net_name $sinks $::own_flop_levels $::own_top_level
+  }
+  detailed_placement
+} else {
+  detailed_placement
+  clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated_nets
+}
 
 # The tap trees are built through the gates, and on A0 that call
 # resized 586 of the 605 gated leaves to 16x inverters. With
@@ -290,9 +548,29 @@ foreach slice $slices {
 proc site_members { sites pins } {
   set members [dict create]
   foreach iterm $pins {
-    dict lappend members [nearest $sites [pin_location $iterm]] $iterm
+    dict lappend members [nearest [row_sites $sites [pin_location $iterm]] [pin_location $iterm]] $iterm
   }
   return $members
+}
+
+# With SCHED_SITES_BY_ROW a pin goes to a site of the slice row nearest
+# to it. Sites that had moved to their pins' centroids otherwise drew
+# flops of the next row across a bank, 270 um from the rest of the tap.
+proc row_sites { sites location } {
+  if { ![info exists ::env(SCHED_SITES_BY_ROW)] || $::env(SCHED_SITES_BY_ROW) != 1 } {
+    return $sites
+  }
+  set row [nearest_row $::sched_row_y [lindex $location 1]]
+  set chosen [dict create]
+  dict for {name center} $sites {
+    if { [regexp "_${row}(_\\d)?\$" $name] } {
+      dict set chosen $name $center
+    }
+  }
+  if { [dict size $chosen] == 0 } {
+    return $sites
+  }
+  return $chosen
 }
 
 proc site_centers { members channels } {
@@ -335,7 +613,23 @@ if { [info exists ::env(SCHED_GATE_TAP_LIMIT)] } {
 set tree_nets {}
 set row_loads [dict create]
 set gate_taps [dict create]
-foreach {kind pins cell_name} [list registers $registers clock_tap gates $gate_pins clock_gates] {
+# With SCHED_OWN_TREES the spare gates get taps of their own, since a
+# gate's own delay put its flops a level behind the flops of a shared
+# tap, and the register taps get trees built here.
+set tap_kinds [list registers $registers clock_tap gates $gate_pins clock_gates]
+if { $own_trees } {
+  set flop_pins {}
+  set spare_pins {}
+  foreach iterm $registers {
+    if { [[$iterm getInst] findITerm GCLK] != "NULL" } {
+      lappend spare_pins $iterm
+    } else {
+      lappend flop_pins $iterm
+    }
+  }
+  set tap_kinds [list registers $flop_pins clock_tap spares $spare_pins clock_tap_spare gates $gate_pins clock_gates]
+}
+foreach {kind pins cell_name} $tap_kinds {
   set centers [site_centers [site_members $tap_sites $pins] $channels]
   set members [site_members $centers $pins]
   set centers [site_centers $members $channels]
@@ -345,7 +639,13 @@ foreach {kind pins cell_name} [list registers $registers clock_tap gates $gate_p
     }
     set location [dict get $centers $site]
     lassign [add_buffer ${cell_name}_$site $tap_cell $loads $location] inst net
-    lappend tree_nets [$net getName]
+    if { $own_trees && $kind == "registers" } {
+      build_levels [$net getName] $loads $::own_flop_levels $::own_top_level
+    } elseif { $own_trees && $kind == "spares" } {
+      build_levels [$net getName] $loads $::own_spare_levels $::own_top_level
+    } else {
+      lappend tree_nets [$net getName]
+    }
     set row [nearest_row $row_y [lindex $location 1]]
     if { $kind == "gates" } {
       dict lappend gate_taps $row [list $location [$inst findITerm A]]
@@ -430,6 +730,29 @@ lassign [add_buffer clock_root $trunk_cell [list [$inst findITerm A]] [list $spi
 # ------------------------------------------------------------------
 detailed_placement
 clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $tree_nets
+
+# The leaves are sized first, since their inputs load the upper cells.
+if { $own_trees } {
+  set leaf_sizes {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
+  set upper_sizes {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+  set buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  size_by_slew [dict get $::own_cells leaf] $leaf_sizes $::env(SCHED_LEAF_SLEW)
+  size_by_slew [dict get $::own_cells upper] $upper_sizes $::env(SCHED_UPPER_SLEW)
+  size_by_slew [dict get $::own_cells mid] $buffer_sizes $::env(SCHED_UPPER_SLEW)
+  size_by_slew [dict get $::own_cells spare] $buffer_sizes $::env(SCHED_UPPER_SLEW)
+  size_by_slew $gate_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} $::env(SCHED_UPPER_SLEW)
+  if { [info exists ::env(SCHED_EVEN_ROUNDS)] && $::env(SCHED_EVEN_ROUNDS) > 0 } {
+    set rounds $::env(SCHED_EVEN_ROUNDS)
+    set tolerance $::env(SCHED_EVEN_TOLERANCE)
+    even_level [dict get $::own_cells leaf] $leaf_sizes $::env(SCHED_LEAF_SLEW) $rounds $tolerance
+    even_level [dict get $::own_cells spare] $buffer_sizes $::env(SCHED_UPPER_SLEW) $rounds $tolerance
+    even_level [dict get $::own_cells upper] {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16} \
+      $::env(SCHED_UPPER_SLEW) $rounds $tolerance
+    even_level [dict get $::own_cells mid] $buffer_sizes $::env(SCHED_UPPER_SLEW) $rounds $tolerance
+  }
+  global_connect
+  detailed_placement
+}
 
 # ------------------------------------------------------------------
 # Balance between branches
@@ -797,6 +1120,7 @@ if { [info exists ::env(SCHED_BALANCE_DRIVERS)] } {
     }
   }
 }
+
 report_balance final $roots [branch_arrivals $roots] $target
 
 # ------------------------------------------------------------------

@@ -38,6 +38,25 @@ export CTS_BUF_LIST                = sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8
 export SCHED_LEAF_GATE_LOADS       = 2
 export SCHED_GATE_TAP_LIMIT        = 64
 
+# The trees below the gates and the register taps are built by the
+# script, not the tree builder: two levels of inverters on clusters of
+# up to eight pins, leaves within 150 um and upper cells on even counts
+# of leaves, with buffers above them on clusters within 400 um where a
+# driver would have more than eight loads. Spare gates have taps of
+# their own, with buffers on clusters within 150 um. Each cell takes the
+# smallest size that keeps its edges within 0.12 ns at the slow corner,
+# and cells under one driver are then evened out in three rounds to
+# within 0.01 ns. Registers go to a tap site of their own slice row.
+export SCHED_OWN_TREES             = 1
+export SCHED_LEAF_SPAN             = 150
+export SCHED_SPARE_SPAN            = 150
+export SCHED_TOP_SPAN              = 400
+export SCHED_LEAF_SLEW             = 0.12
+export SCHED_UPPER_SLEW            = 0.12
+export SCHED_EVEN_ROUNDS           = 3
+export SCHED_EVEN_TOLERANCE        = 0.01
+export SCHED_SITES_BY_ROW          = 1
+
 # Gated branches that arrive after every register tap are moved up their
 # gate tap's tree before the chains. On B0's placement the gates whose
 # registers spread widest set the chains of every other branch.

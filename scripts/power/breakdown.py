@@ -73,10 +73,13 @@ CLASSES = [
 CLOCK_LEVELS = [
     ("trunk", "Trunk: root, hub, branches", r"clock_(root|hub|branch_(north|south))\d*"),
     ("row", "Row, east row and gate row buffers", r"clock_(east_row|gate_row|row)_\d+"),
-    ("tap", "Register, gate and APB taps", r"clock_(tap|gates)_(channel|east)_[\d_]+|clock_apb\d*"),
+    ("tap", "Register, spare, gate and APB taps", r"clock_(tap|tap_spare|gates)_(channel|east)_[\d_]+|clock_apb\d*"),
     ("sram", "SRAM clock drivers", r"clock_sram_(\d+|east)\d*"),
     ("gate_buffer", "Gate buffers", r"clock_gated\d*"),
     ("balance", "Balance chains", r"clock_delay\d*"),
+    ("own_buffer", "Script's trees, buffer levels", r"ctree_(mid|spare)_\d+"),
+    ("own_upper", "Script's trees, upper inverters", r"ctree_upper_\d+"),
+    ("own_leaf", "Script's trees, leaf inverters", r"ctree_leaf_\d+"),
     ("tree_inner", "Tree builder, upper levels", r"clkbuf_(?!leaf_)\w+"),
     ("tree_leaf", "Tree builder, leaf buffers", r"clkbuf_leaf_\d+_\w+"),
     ("gate", "Clock gates", None),
@@ -85,7 +88,7 @@ CLOCK_LEVELS = [
 LEVEL_PATTERNS = [(level, re.compile(pattern + r"$")) for level, _, pattern in CLOCK_LEVELS if pattern]
 
 # Levels that a layout may lack, which are left out of its table then
-OPTIONAL_LEVELS = {"spare_gate"}
+OPTIONAL_LEVELS = {"spare_gate", "own_buffer", "own_upper", "own_leaf"}
 SPARE_NAME = re.compile(r"spare_\d+_")
 
 
