@@ -62,14 +62,13 @@ export SCHED_SITES_BY_ROW          = 1
 # registers spread widest set the chains of every other branch.
 export SCHED_ADVANCE_GATES         = 1
 
-# Chains end at the latest branch, without a stage of their own there,
-# because the tap and gate buffers are sized after them. The bulk of
-# each chain is a delay cell of about 0.33 ns at the slow corner, which
-# replaces three chain buffers in the area of 1.6.
-export SCHED_BALANCE_MARGIN        = 0.0
+# Each branch's chain ends one stage after the latest branch, as in A0,
+# so that every chain has a stage to trim. The bulk of each chain is a
+# delay cell of about 0.33 ns at the slow corner, which replaces three
+# chain buffers in the area of 1.6. The tap and gate buffers keep the
+# sizes that their edges need: on the script's trees, sizing them to the
+# balance moved branches by 0.07 to 0.2 ns a step, and a gate buffer
+# sized down to the 1x or 2x size spread its tree. Without that sizing
+# and with the margin of one stage, the flops' skew fell from 0.182 to
+# 0.142 ns on B0's placement (run 24).
 export SCHED_COARSE_DELAY          = sg13g2_dlygate4sd2_1 0.33
-
-# After the chains, each tap and gate buffer takes the size that brings
-# its branch nearest a common arrival. Chains of one stage trim only a
-# few tens of picoseconds, which left branches up to 0.09 ns early.
-export SCHED_BALANCE_DRIVERS       = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
