@@ -30,9 +30,35 @@ if { $gate == "NULL" } {
 if { [eco::pin_net $gate GCLK] != [eco::pin_net $flop CLK] } {
   utl::error ECO 43 "[$flop getName] is not clocked by [$gate getName]."
 }
+# The shift repair drives scan_en to the spare gates through buffers and
+# inverters in any order (inv, buf, inv, inv, inv on B0's layout of run
+# 24), so the enable is traced back through both, counting inversions,
+# to the last net of the same polarity. The ECO stage's own tracing
+# takes inverters in adjacent pairs only.
+proc b0_enable_origin { net } {
+  set origin $net
+  set inverted 0
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    set inst [eco::driver_inst $net]
+    if { $inst == "NULL" } {
+      break
+    }
+    if { [string match inv_* [eco::cell $inst]] } {
+      set inverted [expr { 1 - $inverted }]
+    } elseif { ![string match buf_* [eco::cell $inst]] } {
+      break
+    }
+    set net [eco::pin_net $inst A]
+    if { !$inverted } {
+      set origin $net
+    }
+  }
+  return $origin
+}
+
 set enable [eco::pin_net $gate GATE]
 set enable_driver [eco::driver_inst $enable]
-if { [eco::origin $enable] != [$block findNet scan_en]
+if { [b0_enable_origin $enable] != [$block findNet scan_en]
      && ($enable_driver == "NULL" || [eco::cell $enable_driver] != "tielo"
          || [llength [$enable getITerms]] != 2) } {
   utl::error ECO 44 "The enable of [$gate getName] is neither scan_en nor a tie low of its own."
