@@ -574,13 +574,39 @@ take 4.79% of the cell area with their gates.
 15.5 Clock tree
 ---------------
 
-B0 keeps the trunk, rows and taps of section 14 and changes what lies below
-them (run 19). The tree builder uses inverters of the 2x to 8x size, whose
-internal power is about a third of a buffer's of the same drive, with a slew
-aim of 0.15 ns. The gated trees are held once built, so that the tap trees
-built through the gates don't resize them. Gate taps drive up to 64 gates
-through the tree builder, a spare gate is a sink of its register tap, and a
-gated branch that arrives after every register tap is moved up its tap's
-tree. The balance chains end at the latest branch and start with delay
-cells, and the tap and gate buffers are sized after the chains. The APB tree
-is built behind the two bridge gates as well.
+B0 keeps the trunk, rows, taps and chains of section 14 and changes what
+lies below the gates and taps (runs 19 and 24). The layout
+script builds the trees below each gate buffer and each register tap
+itself, where A0 leaves them to the tree builder:
+
+- Registers are cut in halves along the longer side of their box, in the
+  ratio of the clusters that each half needs, until every cluster holds
+  eight or fewer within a span of 150 um, the fanout limit of the library.
+  Each cluster gets a leaf inverter, and the leaves get upper inverters on
+  evenly filled clusters of eight or fewer. Where a driver would still have
+  more than eight loads, buffers on clusters within 400 um are added above.
+- Each cell stands at the pin nearest its loads' centroid, takes the
+  smallest size (2x to 16x) whose edges stay within 0.12 ns at the slow
+  corner, and the cells under one driver are evened out by size to within
+  0.01 ns of their median in three rounds.
+- Spare gates have taps of their own at each site, with buffers on
+  clusters within 150 um below them, and registers go to a tap site of their
+  own slice row.
+
+Inverters take about a third of a buffer's internal power at the same
+drive. The gated trees are held once built, so that the gate tap trees,
+which the tree builder builds through the gates, don't resize them. Gate
+taps drive up to 64 gates through the tree builder, and a gated branch that
+arrives after every register tap is moved up its tap's tree. The balance
+chains end one stage after the latest branch, as in A0, and start with delay
+cells; the tap and gate buffers keep the sizes that their edges need. The
+APB tree is built behind the two bridge gates by the tree builder as before.
+
+The trees built so hold B0's clock tree cells to 19,046 um2, against 26,556
+with the tree builder's, and bring the flops' insertion to 1.845 to 1.987
+ns. The skew on the flops is 0.142 ns against the 0.1 ns of section 14: most
+trees hold their registers within 0.04 ns, but the widely scattered ones
+spread up to 0.133 ns, and branches whose chains have a single stage can
+end up to 0.05 ns early (run 24, listed in ``tb/pending``). The spare
+taps and the buffers below them toggle on every edge although their gates
+are shut, and draw 0.77 mW (run 25).

@@ -313,7 +313,8 @@ moved with them and split the gates (7 and 2, then 5 and 4).
 =====
 
 B0 runs the locked bench of A1 unchanged, with A1's twelve runs, on its RTL
-and on both of its netlists in the sign-off (run 22). The bench takes no new
+and on both of its netlists in the sign-off (runs 22 and 24; the layout of
+run 24 has the script's clock trees). The bench takes no new
 test while it is locked. B0's coverage is 99.8% of lines and 99.3% of
 branches, and its mutant draws catch 28 of 30 and 19 of 20. The survivors are
 A0's two of the first draw and A1's ``u_regs.records_low_full`` without
