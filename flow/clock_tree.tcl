@@ -108,7 +108,6 @@ proc clock_network { root } {
   return [list $sinks $cells]
 }
 
-
 proc arrival { iterm } {
   set time [get_property [get_pins [$iterm getName]] arrival_max_rise]
   if { [string is double -strict $time] && abs($time) < 1e6 } {
@@ -364,6 +363,443 @@ proc even_level { cells sizes aim rounds tolerance } {
     }
     puts [format "Even round %d: %d cells in %d trees, trees within %.3f ns before, %d resized" \
       $round [llength $cells] [dict size $trees] $worst $moves]
+  }
+}
+
+# Clock arrivals at the given registers, unclocked ones left out
+proc sink_times { sinks } {
+  set times {}
+  foreach iterm $sinks {
+    set time [arrival $iterm]
+    if { $time != "" } {
+      lappend times $time
+    }
+  }
+  return $times
+}
+
+# Start of the window of the given width that holds the most arrivals
+proc window_start { times width } {
+  set times [lsort -real $times]
+  set best_count 0
+  set start [lindex $times 0]
+  set last 0
+  for { set first 0 } { $first < [llength $times] } { incr first } {
+    while { $last < [llength $times] && [lindex $times $last] <= [lindex $times $first] + $width } {
+      incr last
+    }
+    if { $last - $first > $best_count } {
+      set best_count [expr { $last - $first }]
+      set start [lindex $times $first]
+    }
+  }
+  return $start
+}
+
+# Distance of arrivals outside a window. The furthest counts a hundred
+# times, since it sets the skew.
+proc window_error { times low high } {
+  set sum 0.0
+  set furthest 0.0
+  foreach time $times {
+    set distance [expr { max(0.0, $low - $time, $time - $high) }]
+    set sum [expr { $sum + $distance }]
+    set furthest [expr { max($furthest, $distance) }]
+  }
+  return [expr { 100.0 * $furthest + $sum }]
+}
+
+# Inverters between a clock net and the clock gate or root above it,
+# counted modulo two, and that gate or root
+proc net_origin { net } {
+  set parity 0
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return [list $parity ""]
+    }
+    set inst [$driver getInst]
+    if { [$inst findITerm GCLK] != "NULL" || [$inst findITerm A] == "NULL" } {
+      return [list $parity [$inst getName]]
+    }
+    set cell [lindex [get_lib_cells [[$inst getMaster] getName]] 0]
+    if { [get_property $cell is_inverter] } {
+      set parity [expr { 1 - $parity }]
+    } elseif { ![get_property $cell is_buffer] } {
+      return [list $parity [$inst getName]]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# True where a net lies below the given cell
+proc net_below { net inst } {
+  while { [$net getFirstOutput] != "NULL" } {
+    set driver [[$net getFirstOutput] getInst]
+    if { $driver == $inst } {
+      return 1
+    }
+    if { [$driver findITerm A] == "NULL" || [$driver findITerm GCLK] != "NULL" } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Edges at the pins that a cell drives: within the aim at registers and
+# within twice the aim at tree cells, whose own edges stay sharp
+proc trim_slew_ok { inst aim } {
+  foreach iterm [[[clock_output $inst] getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set slew [get_property [get_pins [$iterm getName]] slew_max]
+    set load [$iterm getInst]
+    set limit $aim
+    if { [$load findITerm GCLK] == "NULL" && ([$load findITerm Y] != "NULL" || [$load findITerm X] != "NULL") } {
+      set limit [expr { 2.0 * $aim }]
+    }
+    if { ![string is double -strict $slew] || $slew > $limit } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Output pin of a clock cell
+proc clock_output { inst } {
+  foreach name {GCLK X Y} {
+    set output [$inst findITerm $name]
+    if { $output != "NULL" } {
+      return $output
+    }
+  }
+  return "NULL"
+}
+
+# Registers of the given set below a cell
+proc registers_below { inst registers } {
+  set found {}
+  foreach iterm [lindex [clock_network $inst] 0] {
+    if { [dict exists $registers $iterm] } {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Window distance of the registers, where no macro clock pin has moved
+# by more than 0.01 ns
+proc trim_error { sinks low high guards guard_times } {
+  foreach time [sink_times $guards] before $guard_times {
+    if { $time == "" || abs($time - $before) > 0.01 } {
+      return 1e9
+    }
+  }
+  return [window_error [sink_times $sinks] $low $high]
+}
+
+# Nets that trimmed loads may move to: the outputs of the buffers and
+# inverters below the roots, with their drivers' places and origins
+proc trim_targets { roots } {
+  set targets {}
+  foreach root $roots {
+    set drivers [lindex [clock_network $root] 1]
+    if { [$root findITerm A] != "NULL" } {
+      lappend drivers $root
+    }
+    foreach inst $drivers {
+      if { [$inst findITerm GCLK] != "NULL" } {
+        continue
+      }
+      set macros 0
+      foreach iterm [lindex [clock_network $inst] 0] {
+        if { [[[$iterm getInst] getMaster] isBlock] } {
+          incr macros
+        }
+      }
+      if { $macros > 0 } {
+        continue
+      }
+      set output [clock_output $inst]
+      lappend targets [list [$output getNet] [pin_location $output] [net_origin [$output getNet]]]
+    }
+  }
+  return $targets
+}
+
+# After the balance the registers of one clock lie mostly within a
+# narrow window, and the rest sit under a few leaves of wide or
+# scattered trees. In each round the window of the given width that
+# holds the most registers is found. Each tree cell, spare gate and
+# register whose registers all lie outside it then tries three kinds of
+# change: the other sizes of its kind (tree cells only), a move of its
+# clock input to another net of the same polarity under the same gate or
+# root whose driver stands within the reach, for an early tree cell a
+# buffer in front of it, and for a late one a copy of its driver that
+# takes the driver's late loads. The change that most lowers the
+# distance of the registers outside the window is kept, where edges stay
+# within the aim. A leaf left without loads is removed. Candidates are
+# tried from the furthest out, and every round ends on a legal
+# placement.
+proc trim_window { label roots cells gates sinks guards width aim rounds reach } {
+  set move_limit 12
+  set registers [dict create]
+  foreach iterm $sinks {
+    dict set registers $iterm 1
+  }
+  set guard_times [sink_times $guards]
+  if { [llength $guard_times] != [llength $guards] } {
+    utl::error FLW 84 "Trim $label: a macro clock pin has no arrival."
+  }
+  set families [dict create \
+    sg13g2_inv {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16} \
+    sg13g2_buf {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}]
+  set removed [dict create]
+
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    estimate_parasitics -placement
+    set times [sink_times $sinks]
+    set low [window_start $times $width]
+    set high [expr { $low + $width }]
+    set error [window_error $times $low $high]
+    set spread [expr { [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times] }]
+    set outside [llength [lmap time $times { if { $time >= $low && $time <= $high } { continue } ; set time }]]
+    puts [format "Trim %s round %d: %d of %d registers outside %.3f to %.3f ns, spread %.3f ns" \
+      $label $round $outside [llength $times] $low $high $spread]
+    if { $spread <= $width } {
+      return
+    }
+
+    # Candidates as {instance, clock input, kind, direction, distance}
+    set candidates {}
+    foreach inst [concat $cells $gates] {
+      if { [dict exists $removed $inst] } {
+        continue
+      }
+      set cell_times [sink_times [registers_below $inst $registers]]
+      if { [llength $cell_times] == 0 } {
+        continue
+      }
+      set input [$inst findITerm A]
+      set kind cell
+      if { $input == "NULL" } {
+        set input [$inst findITerm CLK]
+        set kind gate
+      }
+      set first [tcl::mathfunc::min {*}$cell_times]
+      set last [tcl::mathfunc::max {*}$cell_times]
+      if { $first < $low && $last <= $high } {
+        lappend candidates [list $inst $input $kind -1 [expr { $low - $first }]]
+      } elseif { $last > $high && $first >= $low } {
+        lappend candidates [list $inst $input $kind 1 [expr { $last - $high }]]
+      }
+    }
+    foreach iterm $sinks time $times {
+      if { $time < $low } {
+        lappend candidates [list [$iterm getInst] $iterm sink -1 [expr { $low - $time }]]
+      } elseif { $time > $high } {
+        lappend candidates [list [$iterm getInst] $iterm sink 1 [expr { $time - $high }]]
+      }
+    }
+    set targets [trim_targets $roots]
+
+    set changed 0
+    foreach candidate [lsort -real -decreasing -index 4 $candidates] {
+      lassign $candidate inst input kind direction distance
+      if { [dict exists $removed $inst] } {
+        continue
+      }
+      if { $kind == "sink" } {
+        set now [sink_times [list $input]]
+      } else {
+        set now [sink_times [registers_below $inst $registers]]
+      }
+      if { [llength $now] == 0 || ($direction < 0 && [tcl::mathfunc::min {*}$now] >= $low)
+           || ($direction > 0 && [tcl::mathfunc::max {*}$now] <= $high) } {
+        continue
+      }
+      set parent [$input getNet]
+      set driver ""
+      if { [$parent getFirstOutput] != "NULL" } {
+        set driver [[$parent getFirstOutput] getInst]
+      }
+      set name [[$inst getMaster] getName]
+      set location [pin_location $input]
+      set hold [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      set best ""
+      set best_error [expr { $error - 0.001 }]
+
+      # Sizes
+      if { $kind == "cell" && [regexp {^(.*)_[0-9]+$} $name match family] && [dict exists $families $family] } {
+        foreach option [dict get $families $family] {
+          if { $option == $name } {
+            continue
+          }
+          $inst swapMaster [[ord::get_db] findMaster $option]
+          if { [trim_slew_ok $inst $aim] } {
+            set option_error [trim_error $sinks $low $high $guards $guard_times]
+            if { $option_error < $best_error } {
+              set best [list size $option]
+              set best_error $option_error
+            }
+          }
+        }
+        $inst swapMaster [[ord::get_db] findMaster $name]
+      }
+
+      # Moves, to the nearest nets first
+      set origin [net_origin $parent]
+      set nearest {}
+      foreach target $targets {
+        lassign $target net target_location target_origin
+        if { [dict exists $removed $net] || $net == $parent || $target_origin != $origin || [input_loads $net] >= 8
+             || [distance $location $target_location] > $reach || [net_below $net $inst] } {
+          continue
+        }
+        lappend nearest [list $net [distance $location $target_location]]
+      }
+      foreach target [lrange [lsort -real -index 1 $nearest] 0 $move_limit-1] {
+        set net [lindex $target 0]
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        set option_error [trim_error $sinks $low $high $guards $guard_times]
+        if { $option_error < $best_error && [trim_slew_ok [[$net getFirstOutput] getInst] $aim] } {
+          set best [list move $net]
+          set best_error $option_error
+        }
+        $input disconnect
+        $input connect $parent
+      }
+
+      # Buffer in front
+      if { $kind == "cell" && $direction < 0 } {
+        foreach option {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+          set buffer [add_tree_cell trim $option [list $input] $location]
+          estimate_parasitics -placement
+          set option_error [trim_error $sinks $low $high $guards $guard_times]
+          if { $option_error < $best_error } {
+            set best [list buffer $option]
+            set best_error $option_error
+          }
+          set net [$input getNet]
+          $input disconnect
+          $input connect $parent
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $net
+        }
+      }
+
+      # A copy of the driver on the driver's own input net, where that
+      # net has room, takes every late load of the driver, and stands
+      # beside the driver or at the centroid of those loads.
+      if { $direction > 0 && $kind != "gate" && $driver != "" && [string match ctree_* [$driver getName]]
+           && [input_loads [[$driver findITerm A] getNet]] < 8 } {
+        set late_loads {}
+        foreach iterm [$parent getITerms] {
+          if { ![$iterm isInputSignal] } {
+            continue
+          }
+          if { [$iterm getInst] == $inst || [dict exists $registers $iterm] } {
+            set load_times [sink_times [list $iterm]]
+          } else {
+            set load_times [sink_times [registers_below [$iterm getInst] $registers]]
+          }
+          if { [llength $load_times] > 0 && [tcl::mathfunc::max {*}$load_times] > $high } {
+            lappend late_loads $iterm
+          }
+        }
+        if { [llength $late_loads] > 0 && [llength $late_loads] < [input_loads $parent] } {
+          set held [lmap iterm $late_loads { [$iterm getInst] isDoNotTouch }]
+          foreach iterm $late_loads {
+            [$iterm getInst] setDoNotTouch 0
+          }
+          set driver_input [[$driver findITerm A] getNet]
+          set driver_name [[$driver getMaster] getName]
+          regexp {^(.*)_[0-9]+$} $driver_name match family
+          set places [list [pin_location [$driver findITerm A]] \
+                           [centroid [lmap iterm $late_loads { pin_location $iterm }]]]
+          foreach option [dict get $families $family] {
+            foreach place $places {
+              set copy [add_tree_cell upper $option $late_loads $place]
+              [$copy findITerm A] disconnect
+              [$copy findITerm A] connect $driver_input
+              estimate_parasitics -placement
+              set option_error [trim_error $sinks $low $high $guards $guard_times]
+              if { $option_error < $best_error && [trim_slew_ok $copy $aim] } {
+                set best [list copy [list $option $place $late_loads]]
+                set best_error $option_error
+              }
+              set net [[$copy findITerm Y] getNet]
+              if { $net == "NULL" } {
+                set net [[$copy findITerm X] getNet]
+              }
+              foreach iterm $late_loads {
+                $iterm disconnect
+                $iterm connect $parent
+              }
+              odb::dbInst_destroy $copy
+              odb::dbNet_destroy $net
+            }
+          }
+          foreach iterm $late_loads load_hold $held {
+            [$iterm getInst] setDoNotTouch $load_hold
+          }
+        }
+      }
+
+      lassign $best kind choice
+      if { $kind == "size" } {
+        $inst swapMaster [[ord::get_db] findMaster $choice]
+        puts [format "Trim %s: %s %s to %s, %.3f ns out" $label [$inst getName] $name $choice $distance]
+      } elseif { $kind == "move" } {
+        $input disconnect
+        $input connect $choice
+        puts [format "Trim %s: %s moved from %s to %s, %.3f ns out" $label [$input getName] \
+          [$parent getName] [$choice getName] $distance]
+        if { [input_loads $parent] == 0 && $driver != "" && [string match ctree_* [$driver getName]] } {
+          puts "Trim $label: [$driver getName] removed without loads"
+          dict set removed $driver 1
+          dict set removed $parent 1
+          $driver setDoNotTouch 0
+          odb::dbInst_destroy $driver
+          odb::dbNet_destroy $parent
+        }
+      } elseif { $kind == "copy" } {
+        lassign $choice option place late_loads
+        set held [lmap iterm $late_loads { [$iterm getInst] isDoNotTouch }]
+        foreach iterm $late_loads {
+          [$iterm getInst] setDoNotTouch 0
+        }
+        set copy [add_tree_cell upper $option $late_loads $place]
+        foreach iterm $late_loads load_hold $held {
+          [$iterm getInst] setDoNotTouch $load_hold
+        }
+        [$copy findITerm A] disconnect
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        $copy setDoNotTouch 1
+        puts [format "Trim %s: %d loads of %s moved to %s, a copy, %.3f ns out" $label [llength $late_loads] \
+          [$driver getName] [$copy getName] $distance]
+      } elseif { $kind == "buffer" } {
+        set buffer [add_tree_cell trim $choice [list $input] $location]
+        $buffer setDoNotTouch 1
+        puts [format "Trim %s: %s behind %s, %.3f ns out" $label [$inst getName] [$buffer getName] $distance]
+      }
+      $inst setDoNotTouch $hold
+      if { $best != "" } {
+        set error $best_error
+        incr changed
+      }
+    }
+    estimate_parasitics -placement
+    puts "Trim $label round $round: [llength $candidates] outside, $changed changed"
+    if { $changed == 0 } {
+      return
+    }
+    detailed_placement
   }
 }
 
@@ -1131,13 +1567,13 @@ report_balance final $roots [branch_arrivals $roots] $target
 set apb_net [[$block findBTerm clk_apb] getNet]
 set apb_sinks [$apb_net getITerms]
 set apb_location [centroid [lmap iterm $apb_sinks { pin_location $iterm }]]
-lassign [add_buffer clock_apb $tap_cell $apb_sinks $apb_location] inst apb_tap_net
+lassign [add_buffer clock_apb $tap_cell $apb_sinks $apb_location] apb_tap apb_tap_net
 
 # Timing repair after the stage resized and rebuffered the trees built
 # here, which the stage's own call does not build, until the registers
 # lay 0.65 ns apart. Every cell of the core tree and the APB tap is
 # kept as built.
-set tree_cells [list [get_cells [$inst getName]]]
+set tree_cells [list [get_cells [$apb_tap getName]]]
 foreach inst [lindex [clock_network $clock_root] 1] {
   if { [$inst findITerm GCLK] == "NULL" } {
     lappend tree_cells [get_cells [$inst getName]]
@@ -1146,6 +1582,41 @@ foreach inst [lindex [clock_network $clock_root] 1] {
 set_dont_touch $tree_cells
 puts "Core clock cells kept: [llength $tree_cells]"
 detailed_placement
+
+# ------------------------------------------------------------------
+# Trim of the core trees (SCHED_TRIM_WINDOW)
+# ------------------------------------------------------------------
+# The chains balance branches on their middles in stages of 0.1 ns, so
+# a few leaves of the early or widest branches stay outside the window
+# that holds the rest. The tree cells, spare gates and registers around
+# them are changed last, on the legal placement. The SRAM clock pins
+# are held where the balance put them.
+if { $own_trees && [info exists ::env(SCHED_TRIM_WINDOW)] } {
+  lassign [clock_network $clock_root] core_sinks core_network
+  set core_cells {}
+  foreach inst $core_network {
+    if { [regexp {^(ctree_|clock_tap_|clock_delay|clock_gated)} [$inst getName]] } {
+      lappend core_cells $inst
+    }
+  }
+  set core_flops {}
+  set core_macros {}
+  foreach iterm $core_sinks {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      lappend core_macros $iterm
+    } else {
+      lappend core_flops $iterm
+    }
+  }
+  set spare_gates {}
+  foreach inst $core_network {
+    if { [is_leaf_gate $inst $leaf_gate_loads] } {
+      lappend spare_gates $inst
+    }
+  }
+  trim_window core [list $clock_root] $core_cells $spare_gates $core_flops $core_macros \
+    $::env(SCHED_TRIM_WINDOW) $::env(SCHED_TRIM_SLEW) $::env(SCHED_TRIM_ROUNDS) $::env(SCHED_TRIM_REACH)
+}
 
 # The core trees stand by now, so the stage's own call builds only the
 # APB tree, with the nets behind its clock gates. A spare gate's two

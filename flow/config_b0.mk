@@ -72,3 +72,13 @@ export SCHED_ADVANCE_GATES         = 1
 # and with the margin of one stage, the flops' skew fell from 0.182 to
 # 0.142 ns on B0's placement (run 24).
 export SCHED_COARSE_DELAY          = sg13g2_dlygate4sd2_1 0.33
+
+# After the chains, the tree cells, spare gates and registers that lie
+# outside the window of the registers take other sizes or other nets
+# within 400 um, or a buffer in front, in up to eight rounds. The window
+# of 0.085 ns at the stage's derate of 1.05 leaves 0.02 ns of the skew
+# target for legalization and repair.
+export SCHED_TRIM_WINDOW           = 0.085
+export SCHED_TRIM_SLEW             = 0.15
+export SCHED_TRIM_ROUNDS           = 8
+export SCHED_TRIM_REACH            = 400

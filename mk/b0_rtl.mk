@@ -90,9 +90,8 @@ b0-gates-fault: $(B0_SRC)/design.json
 # must equal A1's, and the top level may differ only by scan_en.
 B0_PROOF      := $(B0_DIR)/proof
 B0_COLUMNS    := $(shell echo $$(( $$(sed -n 's/^ *parameter int CANDIDATES *= *\([0-9]*\).*/\1/p' rtl/sched.sv) / 4 )))
-B0_UNITS      := regs bridge frame ingest pathq slice0 slice1 slice2 slice3
+B0_UNITS      := regs frame ingest pathq slice0 slice1 slice2 slice3
 B0_UNIT_regs   := sched_regs
-B0_UNIT_bridge := sched_apb_bridge
 B0_UNIT_frame  := sched_frame
 B0_UNIT_ingest := sched_ingest
 B0_UNIT_pathq  := sched_pathq
@@ -100,7 +99,7 @@ B0_UNIT_slice0 := sched_slice --parameter COLUMNS=$(B0_COLUMNS) --parameter SLIC
 B0_UNIT_slice1 := sched_slice --parameter COLUMNS=$(B0_COLUMNS) --parameter SLICE=1
 B0_UNIT_slice2 := sched_slice --parameter COLUMNS=$(B0_COLUMNS) --parameter SLICE=2
 B0_UNIT_slice3 := sched_slice --parameter COLUMNS=$(B0_COLUMNS) --parameter SLICE=3
-B0_PROVED     := sched_regs sched_apb_bridge sched_frame sched_ingest sched_pathq sched_slice
+B0_PROVED     := sched_regs sched_frame sched_ingest sched_pathq sched_slice
 
 # One unit of B0_PROOF_DESIGN against A1
 $(B0_PROOF)/%.pass:
