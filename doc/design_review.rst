@@ -122,7 +122,8 @@ Bench runs are named by their plusargs (``test=NAME``).
        is frozen.
      - ``make b0-power-breakdown`` and ``make power-compare``, B0 against A0 (by class, unit and clock
        level), the power goal of ``signoff/sched_b0.toml``, the trial tree
-       (run 19) and the trees that the layout script builds (run 24)
+       (run 19), the trees that the layout script builds (run 24) and
+       their trim (run 26)
    * - DR-10
      - A spare flop on a gated leaf of the register file loads only when
        the register file does, so a metal ECO that needs a flop loading in

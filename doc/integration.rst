@@ -183,9 +183,9 @@ by unit in the table below (``clk_apb`` edges for the APB bridge).
 The figures rest on the sign-off's reading of the flops' clock pin tables,
 which may overstate the clock pins by up to 3.7 mW (run 16, section 7).
 
-B0 draws 19.376 mW at the same workload and corner, 8.005 mW less than A0
-(run 25, ``make power-compare``). The clock network and the flops' clock
-pins take 10.277 mW of it, where A0's took 18.170. The power by class of the
+B0 draws 19.676 mW at the same workload and corner, 7.705 mW less than A0
+(run 26, ``make power-compare``). The clock network and the flops' clock
+pins take 10.589 mW of it, where A0's took 18.170. The power by class of the
 two revisions is given in the table below.
 
 .. table:: Power by class, A0 and B0, typical corner, workload
@@ -193,39 +193,40 @@ two revisions is given in the table below.
    ===============================  ========  ========  ========
    Class                            A0 (mW)   B0 (mW)   Change
    ===============================  ========  ========  ========
-   SRAM macros (10)                 6.954     6.953     -0.001
-   Flops, clock pins                8.454     4.279     -4.175
-   Flops, data side                 0.980     0.991     +0.011
-   Clock tree cells                 9.545     5.548     -3.998
-   Clock gates (46, B0 173)         0.171     0.450     +0.279
-   Data buffers and delay cells     0.430     0.386     -0.044
-   Logic, inverters and ties        0.847     0.769     -0.077
-   Total                            27.381    19.376    -8.005
+   SRAM macros (10)                 6.954     6.955     +0.001
+   Flops, clock pins                8.454     4.432     -4.022
+   Flops, data side                 0.980     0.995     +0.015
+   Clock tree cells                 9.545     5.713     -3.832
+   Clock gates (46, B0 169)         0.171     0.444     +0.273
+   Data buffers and delay cells     0.430     0.342     -0.088
+   Logic, inverters and ties        0.847     0.796     -0.051
+   Total                            27.381    19.676    -7.705
    ===============================  ========  ========  ========
 
 B0's clock network by level is given in the table below, beside A0's. The
-101 spare gates are shut in operation, and 95.5% of B0's flops are behind a
+99 spare gates are shut in operation, and 94.2% of B0's flops are behind a
 gate, where A0 had 80.7%. Below the gates and register taps, B0's trees are
-built by the layout script (specification, section 15.5); the tree builder
-builds only the gate taps' and the APB trees. The spare taps and the buffers
-below them, which clock nothing but shut spare gates, draw 0.77 mW of it.
+built and trimmed by the layout script (specification, section 15.5); the
+tree builder builds only the gate taps' and the APB trees. The spare taps
+and the buffers below them, which clock nothing but shut spare gates, draw
+0.96 mW of it.
 
 .. table:: Clock network by level, A0 and B0
 
    ====================================  =========  =========  ========  ========
    Level                                 um2 A0     um2 B0     A0 mW     B0 mW
    ====================================  =========  =========  ========  ========
-   Trunk, rows, taps, SRAM drivers       1,433      1,621      1.412     1.703
-   Gate buffers                          668        1,515      0.076     0.188
-   Balance chains                        2,263      2,357      0.924     0.984
-   Script's trees, buffer levels         .          1,419      .         0.770
-   Script's trees, upper inverters       .          2,876      .         0.582
-   Script's trees, leaf inverters        .          8,270      .         0.983
-   Tree builder, upper levels            10,602     403        3.344     0.216
-   Tree builder, leaf cells              25,970     584        3.788     0.122
-   Clock gates                           1,419      2,221      0.171     0.238
-   Spare clock gates                     .          3,115      .         0.212
-   Clock network                         42,354     24,382     9.716     5.998
+   Trunk, rows, taps, SRAM drivers       1,433      1,689      1.412     1.775
+   Gate buffers                          668        1,568      0.076     0.194
+   Balance chains                        2,263      2,640      0.924     1.125
+   Script's trees, buffers and trims     .          1,361      .         0.677
+   Script's trees, upper inverters       .          2,919      .         0.606
+   Script's trees, leaf inverters        .          8,357      .         0.993
+   Tree builder, upper levels            10,602     298        3.344     0.183
+   Tree builder, leaf cells              25,970     512        3.788     0.159
+   Clock gates                           1,419      2,159      0.171     0.238
+   Spare clock gates                     .          3,054      .         0.206
+   Clock network                         42,354     24,556     9.716     6.157
    ====================================  =========  =========  ========  ========
 
 5. Routing
@@ -276,8 +277,8 @@ B0 is a full-layer respin with A1's function. Its outline, pins, macro places
 and orientations, grid and feed points are A0's, which the floorplan check
 holds against A0's DEF, and its port timing comes from its own layout. Its
 core clock reaches the flops earlier at the slow corner than A0's, at a mean
-of 1.731 ns in the sign-off against 1.933 ns (run 25), and the APB clock
-later, at 0.790 ns against 0.397 ns. The
+of 1.733 ns in the sign-off against 1.933 ns (run 26), and the APB clock
+later, at 0.452 ns against 0.397 ns. The
 differences seen by the chip are given in the table below.
 
 .. table:: A0 and B0 to the chip
@@ -286,10 +287,10 @@ differences seen by the chip are given in the table below.
    Item                                A0                  B0
    ==================================  ==================  ==================
    Function at the ports               A0                  A1's
-   Power, workload, typical corner     27.4 mW             19.4 mW
-   Static drop inside the block        1.63%               1.10%
-   Mean clock arrival, slow, core      1.933 ns            1.731 ns
-   Mean clock arrival, slow, APB       0.397 ns            0.790 ns
+   Power, workload, typical corner     27.4 mW             19.7 mW
+   Static drop inside the block        1.63%               1.60%
+   Mean clock arrival, slow, core      1.933 ns            1.733 ns
+   Mean clock arrival, slow, APB       0.397 ns            0.452 ns
    Spare flops usable by a metal ECO   on ungated leaves   behind a spare gate
                                                            whose enable the ECO
                                                            moves in metal

@@ -459,7 +459,7 @@ parasitics reads 1.873 to 2.050 ns and a skew of 0.177 ns for the core flops.
 ===================
 
 B0 has exactly A1's function and draws less clock power. Its RTL is A1's
-with one patch (``b0/power.patch``), which puts 26 register groups behind
+with one patch (``b0/power.patch``), which puts 24 register groups behind
 clock gates of their own and removes the recirculating multiplexers that held
 them. A new gate is a ``sched_clock_gate`` and serves only flops that load
 under one identical enable in A1, at least 8 of them, and its enable is that
@@ -468,6 +468,15 @@ whose enable is true on most clock edges of the workload, where a gate would
 seldom stop the clock: the two entries of the ingest skid buffer (``head`` and
 ``tail``, 46 flops each) and ``UNDERRUNS``. The age grid's aging and clear
 addresses stay as in A1.
+
+The APB bridge's two groups (45 request and 32 read data flops) keep their
+multiplexers as well, because a gate cannot stand in the ``clk_apb`` tree
+within its insertion of 0.5 ns (section 14.1). The gate cell alone takes
+about 0.2 ns at the slow corner, and with the two inverter levels that 45
+flops need below it, the best sizes brought the flops to 0.56 ns, from a
+gate at 0.13 ns on the pin's net, and a copy of the gate driving eight
+flops directly reached 0.495 ns (run 26). The two gates saved 0.18 mW of the
+workload's power (run 21).
 
 The new gates are given in the table below. Register names are A1's, so the
 crossing flops of section 2 keep their names. The Reset column marks the
@@ -489,8 +498,6 @@ gates whose registers have an asynchronous reset (section 15.2).
    Register file     ``u_regs.u_records_low_gate``      ``record_strobe``                             17       yes
    Register file     ``u_regs.u_records_high_gate``     ``record_strobe & records_low_full``          16       yes
    Register file     ``u_regs.u_response_gate``         ``access``                                    33       no
-   APB bridge        ``u_bridge.u_capture_gate``        ``setup``                                     45       no
-   APB bridge        ``u_bridge.u_rdata_gate``          ``answer | refuse``                           32       yes
    Frame sequencer   ``u_frame.u_count_gate``           ``counting``                                  48       yes
    Ingest            ``u_ingest.u_project_gate``        ``pop``                                       46       no
    Ingest            ``u_ingest.u_box_gate``            ``project_valid``                             34       no
@@ -503,7 +510,7 @@ gates whose registers have an asynchronous reset (section 15.2).
    Path queue        ``u_pathq.u_output1_gate``         ``arrive & output_valid[0] &``                32       no
                                                         ``(output_valid[1] | ~transfer)``
    Slice N (0 to 3)  ``g_slice[N].u_slice.u_rmw_gate``  ``rmw_read``                                  24 each  no
-   Total             26 gates                           .                                             624      .
+   Total             24 gates                           .                                             547      .
    ================  =================================  ============================================  =======  =====
 
 The frame sequencer's gate serves the clear count and its two sets of
@@ -524,20 +531,19 @@ A gate samples its enable at its own clock pin, which lies ahead of its
 registers by the insertion of the gate and the tree below it (up to 0.80 ns
 in the budget of section 14.1). Every enable is therefore the registers' own
 A1 enable, taken from flops or from logic no deeper than that enable, and
-nothing is added to it but the reset term of section 15.2. Two enables
-start at input ports. ``path_ready`` (2.9 ns input delay) reaches the path
+nothing is added to it but the reset term of section 15.2. One enable
+starts at an input port. ``path_ready`` (2.9 ns input delay) reaches the path
 queue's gates through ``transfer`` and the memory's read and write
 decisions, which leaves 7.142 - 0.215 - 2.9 - 0.80 = 3.23 ns for that logic
-and the gate's setup. ``apb_sel`` and ``apb_enable`` (11 ns) reach the
-bridge's two gates, which leaves 20 - 0.6 - 11 - 0.45 = 7.95 ns.
+and the gate's setup.
 
 15.2 Reset
 ----------
 
 A register behind a new gate keeps its asynchronous reset, which acts with
 the gate closed. Each gate whose registers have a reset also passes edges
-while that reset is asserted (``~rst_n`` or ``~rst_apb_n`` is ORed into its
-enable), as the A1 registers saw every edge. A simulator that starts with
+while that reset is asserted (``~rst_n`` is ORed into its enable), as the A1
+registers saw every edge. A simulator that starts with
 the reset port already low sees no reset edge, and without that term the
 registers would keep their initial values until their first enable. The
 term adds one OR input from the reset synchronizer's output, which is in
@@ -550,7 +556,7 @@ The new gates take ``scan_en`` on their test input, where the gates of A0
 take ``scan_mode``. In ``shift`` both are 1, so every new gate passes every
 edge and every flop shifts. In test mode (``scan_mode`` at 1, ``scan_en`` at
 0) the new gates follow their enables, and the register file, counters,
-bridge, frame sequencer and path queue behave as the interface
+frame sequencer and path queue behave as the interface
 specification's test mode requires. With ``scan_mode`` on their test input
 these registers would load in every cycle of test mode. A write to ``START``
 would then be lost at the next transfer, and the path queue's fill count
@@ -569,7 +575,7 @@ through a gate with a constant enable, whatever its test input, and left the
 200 spare flops unclocked in both modes, with 154 scan inputs behind them
 unconstrained (run 22). A metal ECO that needs a spare flop moves the gate's
 enable to the cluster's tie high, or to its own logic (run 20). The clusters
-take 4.79% of the cell area with their gates.
+take 4.74% of the cell area with their gates (run 26).
 
 15.5 Clock tree
 ---------------
@@ -600,13 +606,33 @@ taps drive up to 64 gates through the tree builder, and a gated branch that
 arrives after every register tap is moved up its tap's tree. The balance
 chains end one stage after the latest branch, as in A0, and start with delay
 cells; the tap and gate buffers keep the sizes that their edges need. The
-APB tree is built behind the two bridge gates by the tree builder as before.
+APB tree is built below its tap by the tree builder, as in A0.
 
-The trees built so hold B0's clock tree cells to 19,046 um2, against 26,556
-with the tree builder's, and bring the flops' insertion to 1.845 to 1.987
-ns. The skew on the flops is 0.142 ns against the 0.1 ns of section 14: most
-trees hold their registers within 0.04 ns, but the widely scattered ones
-spread up to 0.133 ns, and branches whose chains have a single stage can
-end up to 0.05 ns early (run 24, listed in ``tb/pending``). The spare
+The chains balance the branches on their middles in stages of about 0.1 ns,
+so the leaves of the widest and the earliest branches can still lie outside
+the window of 0.1 ns that holds the rest. A trim on the legal placement ends
+the stage. In each round the window of 0.085 ns (at the stage's late derate
+of 1.05) that holds the most flops is found, and every tree cell, spare gate
+and flop whose registers all lie on one side of it tries these changes:
+
+- another size of its cell (tree cells, from 1x to 16x),
+- its clock input on another net of the same polarity below the same gate
+  or root, among the twelve nearest within 400 um (a leaf left without
+  loads is removed),
+- for an early tree cell, a buffer in front of it,
+- for a late load, a copy of its driver on the driver's own input net,
+  beside the driver or at the centroid of the driver's late loads, which
+  takes all of them.
+
+The change that most lowers the loads' distance outside the window is kept,
+with the furthest counted a hundred times, where edges stay within 0.15 ns at
+flops and 0.3 ns at tree cells, and where no SRAM clock pin moves by more
+than 0.01 ns. Eight rounds are allowed. On B0 the trim made 74 changes in
+five rounds (54 sizes, 8 moves, 10 buffers, one copy and one removal),
+and the spread fell from 0.178 to 0.087 ns in the stage's own measure.
+
+The clock report gives the flops' insertion as 1.870 to 1.957 ns and their
+skew as 0.088 ns, within the 2.2 ns and 0.1 ns of section 14, and the APB
+flops' as 0.472 to 0.482 ns, within 0.5 ns and 0.05 ns (run 26). The spare
 taps and the buffers below them toggle on every edge although their gates
-are shut, and draw 0.77 mW (run 25).
+are shut, and draw 0.96 mW (run 26).

@@ -313,8 +313,8 @@ moved with them and split the gates (7 and 2, then 5 and 4).
 =====
 
 B0 runs the locked bench of A1 unchanged, with A1's twelve runs, on its RTL
-and on both of its netlists in the sign-off (runs 22 and 24; the layout of
-run 24 has the script's clock trees). The bench takes no new
+and on both of its netlists in the sign-off (runs 22, 24 and 26; run 26 has
+the trimmed clock trees and the APB bridge without gates). The bench takes no new
 test while it is locked. B0's coverage is 99.8% of lines and 99.3% of
 branches, and its mutant draws catch 28 of 30 and 19 of 20. The survivors are
 A0's two of the first draw and A1's ``u_regs.records_low_full`` without
@@ -328,9 +328,9 @@ seen to fail on its planted case.
    ===========================  ===============================================  ===============================
    Check                        What it shows                                    Failing case
    ===========================  ===============================================  ===============================
-   ``make b0-gates``            Every new gate serves flops of one A1 enable,     Interrupt enables moved onto
+   ``make b0-gates``            Every new gate serves flops of one A1 enable,    Interrupt enables moved onto
                                 at least 8, and its enable equals theirs         the ``POWER`` gate
-   ``make b0-proof``            Each of the nine changed units equals A1 with    A wider enable on the path
+   ``make b0-proof``            Each of the eight changed units equals A1 with   A wider enable on the path
                                 each gate taken as a load enable and             queue's second output register
                                 ``scan_en`` at 0
    ``make b0-equiv``            The routed B0 netlist equals the B0 RTL          Through the A1 recipe's case

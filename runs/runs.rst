@@ -42,6 +42,7 @@ area without macros. A dot means that the stage was not reached.
    23   Release 1.1 of A0, A1 and B0     release sign-off      +0.362    0.0         +0.051    0         0      711,076
    24   B0 trees built by the script     GDS, sign-off         +0.213    0.0         +0.054    0         0      702,367
    25   Release 1.2 of A0, A1 and B0     release sign-off      +0.213    0.0         +0.054    0         0      702,367
+   26   B0 trim, APB bridge ungated      GDS, sign-off         +0.519    0.0         +0.062    0         0      698,363
    ===  ===============================  ====================  ========  ==========  ========  ========  =====  ==========
 
 Runs 8 and 9 give the sign-off's slack check alone, and their DRC count is
@@ -58,4 +59,6 @@ stage on B0's placement, and run 20's those of the ECO's own extraction.
 Run 22's are the sign-off's, of the second B0 layout, and run 23's those of
 B0, whose layout it repeats; A0 and A1 repeat run 17. Run 24's are the
 sign-off's of B0 with the trees that the layout script builds, and run 25's
-those of B0, whose layout it repeats.
+those of B0, whose layout it repeats. Run 26's are the sign-off's of B0 with the trimmed trees and the APB
+bridge without gates, whose record check failed only on the figures that
+run 25 had recorded.
