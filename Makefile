@@ -17,6 +17,9 @@ FLOW_HOME    ?= /opt/orfs/flow
 PDK_ROOT     ?= /opt/pdk
 FLOW_THREADS := 4
 
+# Scripts read the flow and kit folders from the environment.
+export FLOW_HOME PDK_ROOT
+
 include tools/tools.mk
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
