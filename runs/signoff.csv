@@ -28,16 +28,16 @@ sched_a1,synth_cells,34467
 sched_a1,timed_endpoints,29338
 sched_a1,wire_length_um,2.68794e+06
 sched_b0,bench_cycles_per_point,8
-sched_b0,cell_area_um2,702367
+sched_b0,cell_area_um2,698363
 sched_b0,core_area_um2,2.16873e+06
 sched_b0,die_area_um2,2.2333e+06
-sched_b0,excepted_endpoints,12826
+sched_b0,excepted_endpoints,12808
 sched_b0,exceptions,25
-sched_b0,hold_slack_ns,0.053509
+sched_b0,hold_slack_ns,0.062173
 sched_b0,max_delays_ns,7.142
 sched_b0,period_ns,7.142
-sched_b0,power_mw,19.376
-sched_b0,setup_slack_ns,0.213263
-sched_b0,synth_cells,33736
-sched_b0,timed_endpoints,29532
-sched_b0,wire_length_um,2.68511e+06
+sched_b0,power_mw,19.6762
+sched_b0,setup_slack_ns,0.519208
+sched_b0,synth_cells,33776
+sched_b0,timed_endpoints,29512
+sched_b0,wire_length_um,2.71076e+06
