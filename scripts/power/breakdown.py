@@ -77,7 +77,7 @@ CLOCK_LEVELS = [
     ("sram", "SRAM clock drivers", r"clock_sram_(\d+|east)\d*"),
     ("gate_buffer", "Gate buffers", r"clock_gated\d*"),
     ("balance", "Balance chains", r"clock_delay\d*"),
-    ("own_buffer", "Script's trees, buffer levels and trims", r"ctree_(mid|spare|trim)_\d+"),
+    ("own_buffer", "Script's trees, buffers and trims", r"ctree_(mid|spare|trim)_\d+"),
     ("own_upper", "Script's trees, upper inverters", r"ctree_upper_\d+"),
     ("own_leaf", "Script's trees, leaf inverters", r"ctree_leaf_\d+"),
     ("tree_inner", "Tree builder, upper levels", r"clkbuf_(?!leaf_)\w+"),
