@@ -55,13 +55,13 @@ project check passed and every failing case failed, the B0 ones included::
 
 .. table:: Release sign-offs
 
-   ====================  ==============================================  ======
-   Configuration         Result                                          Time
-   ====================  ==============================================  ======
+   ====================  ===============================================  ======
+   Configuration         Result                                           Time
+   ====================  ===============================================  ======
    ``sched_b0.toml``     SIGNOFF PASS, 30 passed, record and lock judged  579 s
    ``sched.toml``        SIGNOFF PASS, 30 passed, record and lock judged  578 s
    ``sched_a1.toml``     SIGNOFF PASS, 31 passed, record and lock judged  618 s
-   ====================  ==============================================  ======
+   ====================  ===============================================  ======
 
 The release runs leave out the kit's extra DRC rules, as the sign-off does
 for a release of over 10,000 cells.
