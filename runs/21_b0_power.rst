@@ -12,8 +12,10 @@ workload. The clock network and the flops' clock pins together fall from
 18.170 to 10.757 mW, and every other class stays within 0.08 mW of A0. This
 run splits B0's figure as run 16 split A0's and sets the two side by side.
 
-This record is a draft. It measures a B0 layout before the final one, and
-its figures will change with that layout.
+This record measures the second B0 layout, of run 22, and not the one that
+was signed off. Runs 24 and 26 changed B0's clock trees; the split of the
+final layout (19.676 mW, run 26, the same targets) is the one given in
+``doc/integration.rst``, section 4.
 
 1. Run
 ======
