@@ -4,6 +4,9 @@
 include = ["signoff/sched.limits.toml", "signoff/sched_power.toml", "signoff/sched_common.toml"]
 design  = "build/a1/a1/design.json"
 
+[vars]
+func_sdc = "constraints/sched_func.sdc"
+
 [files]
 synth = "build/a1/a1/synth/sched.v"
 def   = "build/a1/final/sched.def"

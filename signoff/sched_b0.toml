@@ -4,6 +4,9 @@
 include = ["signoff/sched.limits.toml", "signoff/sched_power.toml", "signoff/sched_common.toml"]
 design  = "build/b0/src/design.json"
 
+[vars]
+func_sdc = "constraints/sched_func.sdc"
+
 [files]
 synth = "build/b0/sched/synth/sched.v"
 def   = "build/b0/sched/final/sched.def"

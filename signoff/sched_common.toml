@@ -10,9 +10,11 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # ====================================================================
 # Modes
 # ====================================================================
+# Each revision names its functional constraints in [vars] func_sdc,
+# since the C0 speed grade runs clk_core at its own period.
 [[mode]]
 name = "func"
-sdc  = ["constraints/sched_func.sdc"]
+sdc  = ["$func_sdc"]
 
 [[mode]]
 name = "shift"
