@@ -834,6 +834,16 @@ foreach iterm [$core_net getITerms] {
       dict set channel_bottom $slice [microns [$box yMax]]
     }
     dict lappend memory_groups $slice $iterm
+  } elseif { [info exists ::env(SCHED_SRAM_OWN_DRIVERS)] && $::env(SCHED_SRAM_OWN_DRIVERS) == 1 } {
+    # The age and path queue macros get a driver each, so that each
+    # can take its own advance.
+    if { [string match u_age.* $name] } {
+      dict lappend memory_groups age $iterm
+    } elseif { [string match u_pathq.* $name] } {
+      dict lappend memory_groups queue $iterm
+    } else {
+      utl::error FLW 85 "Macro $name belongs to no slice, nor to the age or path queue unit."
+    }
   } else {
     dict lappend memory_groups east $iterm
   }
@@ -901,6 +911,80 @@ foreach iterm [$core_net getITerms] {
   if { [$inst findITerm GCLK] == "NULL" || [is_leaf_gate $inst $leaf_gate_loads] } {
     lappend registers $iterm
   }
+}
+
+# With SCHED_GATE_SPLIT_SPAN, a gate whose registers spread wider than
+# the span, along either side, is split: its registers are cut in halves
+# along the longer side, at the median, until each part lies within the
+# span, and every part but the first gets a copy of the gate on the same
+# clock, enable and test inputs. On C0's placement the copy registers of
+# a slice lay in two groups 700 um apart, and their one gate arrived
+# 0.2 to 0.3 ns after the other branches.
+proc split_loads { loads span depth } {
+  set points [lmap iterm $loads { pin_location $iterm }]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { $depth == 0 || [llength $loads] < 16 || max($width, $height) <= $span } {
+    return [list $loads]
+  }
+  set axis [expr { $width >= $height ? 0 : 1 }]
+  set order [lsort -real -indices [lmap point $points { lindex $point $axis }]]
+  set half [expr { [llength $loads] / 2 }]
+  set first [lmap index [lrange $order 0 [expr { $half - 1 }]] { lindex $loads $index }]
+  set second [lmap index [lrange $order $half end] { lindex $loads $index }]
+  return [concat [split_loads $first $span [expr { $depth - 1 }]] \
+    [split_loads $second $span [expr { $depth - 1 }]]]
+}
+
+if { [info exists ::env(SCHED_GATE_SPLIT_SPAN)] } {
+  set split_span $::env(SCHED_GATE_SPLIT_SPAN)
+  set split_count 0
+  set wide_gates {}
+  foreach inst [$block getInsts] {
+    set gated_clock [$inst findITerm GCLK]
+    if { $gated_clock == "NULL" || [$gated_clock getNet] == "NULL" } {
+      continue
+    }
+    if { [[$inst findITerm CLK] getNet] != $core_net || [is_leaf_gate $inst $leaf_gate_loads] } {
+      continue
+    }
+    lappend wide_gates $inst
+  }
+  foreach inst $wide_gates {
+    set parts [split_loads [gate_loads $inst] $split_span 2]
+    if { [llength $parts] < 2 } {
+      continue
+    }
+    set part_index 0
+    foreach part [lrange $parts 1 end] {
+      incr part_index
+      set copy_name "[$inst getName]_split$part_index"
+      set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net == "NULL" || [[$iterm getMTerm] getName] == "GCLK" || [$iterm isSpecial] } {
+          continue
+        }
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+      }
+      set copy_net [odb::dbNet_create $block "[[[$inst findITerm GCLK] getNet] getName]_split$part_index"]
+      [$copy findITerm GCLK] connect $copy_net
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      lassign [centroid [lmap iterm $part { pin_location $iterm }]] x y
+      $copy setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+      $copy setPlacementStatus PLACED
+      incr split_count
+    }
+    puts [format "Split gate %-44s into %d parts of %s registers" [$inst getName] [llength $parts] \
+      [join [lmap part $parts { llength $part }] /]]
+  }
+  global_connect
+  puts "Gate copies added: $split_count"
 }
 
 # Gates of the APB clock stay in its tree.
@@ -1097,9 +1181,11 @@ foreach {kind pins cell_name} $tap_kinds {
 # ------------------------------------------------------------------
 # Each pair of macros gets a driver at its clock pins on the row
 # buffer, which is balanced below to a fixed lead over the registers.
+set sram_groups [dict create]
 dict for {group clock_pins} $memory_groups {
   set location [centroid [lmap iterm $clock_pins { pin_location $iterm }]]
   lassign [add_buffer clock_sram_$group $tap_cell $clock_pins $location] inst net
+  dict set sram_groups [$inst getName] $group
   dict lappend row_loads [nearest_row $row_y [lindex $location 1]] [list $location [$inst findITerm A]]
   puts [format "SRAM clock %-12s %4d macros at %7.1f %7.1f" $group [llength $clock_pins] {*}$location]
 }
@@ -1198,7 +1284,13 @@ if { $own_trees } {
 # buffers in front, up to the latest of them. The SRAM drivers aim at a
 # fixed lead ahead of that, because the macros' read paths bind and
 # their inputs need most of a nanosecond of hold.
+# SCHED_SRAM_LEADS may give a driver group its own lead, as a list of
+# group and lead in ns (groups 0 to 3 are the slices' banks).
 set sram_lead 0.5
+set sram_leads [dict create]
+if { [info exists ::env(SCHED_SRAM_LEADS)] } {
+  set sram_leads $::env(SCHED_SRAM_LEADS)
+}
 
 # Branches are aligned on the middle of their own spread, which keeps
 # the widest branch inside the others' window. Pins without a clock are
@@ -1225,7 +1317,12 @@ foreach inst [$block getInsts] {
   } elseif { [dict exists $branch_gates $name] } {
     lappend roots [list $inst [$inst findITerm CLK] [lindex [clock_network $inst] 0] 0.0]
   } elseif { [string match clock_sram_* $name] } {
-    lappend roots [list $inst [$inst findITerm A] [lindex [clock_network $inst] 0] $sram_lead]
+    set group [dict get $sram_groups $name]
+    set lead $sram_lead
+    if { [dict exists $sram_leads $group] } {
+      set lead [dict get $sram_leads $group]
+    }
+    lappend roots [list $inst [$inst findITerm A] [lindex [clock_network $inst] 0] $lead]
   }
 }
 

@@ -104,10 +104,15 @@ proc column_plan { llx lly urx ury ingest_area } {
   set slack_rows [expr { $rows - 2 * $bank_rows - 3 * $seam_rows - 4 * $channel_rows }]
   set base_row [expr { $bank_rows + $slack_rows / 2 }]
 
-  # west strip holds the ingest at the target utilization
+  # west strip holds the ingest at the target utilization, unless
+  # SCHED_WEST_STRIP holds a revision to a released width
   set height [expr { $ury - $lly }]
-  set west [expr { $ingest_area * (1.0 + $spare_share) / $util / $height + $side_halo }]
-  set west [expr { ceil($west / $site_w - 1e-6) * $site_w }]
+  if { [info exists ::env(SCHED_WEST_STRIP)] } {
+    set west $::env(SCHED_WEST_STRIP)
+  } else {
+    set west [expr { $ingest_area * (1.0 + $spare_share) / $util / $height + $side_halo }]
+    set west [expr { ceil($west / $site_w - 1e-6) * $site_w }]
+  }
   set column_x [expr { $llx + $west }]
   set column_urx [expr { $column_x + $bank_w }]
 

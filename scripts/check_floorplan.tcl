@@ -318,10 +318,15 @@ if { $reference_def == "" } {
       $floorplan_util $floorplan_area $floorplan_free $target_util $util_tolerance]
 } else {
   # In the reference's outline the figure is the revision's own, and
-  # only a fuller core than the reference's target is refused.
-  verdict [expr { $floorplan_util <= $target_util + $util_tolerance }] utilization \
+  # only a fuller core than the reference's target is refused, or than
+  # SCHED_UTILIZATION_LIMIT (per cent) where a revision sets it.
+  set util_limit [expr { $target_util + $util_tolerance }]
+  if { [dict exists $settings SCHED_UTILIZATION_LIMIT] } {
+    set util_limit [dict get $settings SCHED_UTILIZATION_LIMIT]
+  }
+  verdict [expr { $floorplan_util <= $util_limit }] utilization \
     [format "%.2f %% with spares (cells %.0f um2, free %.0f um2) in the reference outline, at most %.1f %%" \
-      $floorplan_util $floorplan_area $floorplan_free [expr { $target_util + $util_tolerance }]]
+      $floorplan_util $floorplan_area $floorplan_free $util_limit]
 }
 
 # ------------------------------------------------------------------
@@ -820,6 +825,58 @@ if { $spare_gates } {
   }
   verdict [expr { $faults == {} && $gated > 0 }] spare-gates \
     "$gated of $spare_flops spare flops behind their own cluster's gate [lrange $faults 0 2]"
+}
+
+# ------------------------------------------------------------------
+# Capture flops at their macros' pins (SCHED_CAPTURE_AT_PINS)
+# ------------------------------------------------------------------
+# Every A_DOUT pin drives one flop's D pin alone, with no cell between,
+# and that pin lies within SCHED_CAPTURE_REACH of the macro pin
+# (Manhattan distance). Each macro's farthest capture flop is listed.
+if { [dict exists $settings SCHED_CAPTURE_AT_PINS] && [dict get $settings SCHED_CAPTURE_AT_PINS] == 1 } {
+  set reach [setting SCHED_CAPTURE_REACH]
+  set faults {}
+  set captures 0
+  set farthest 0.0
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set macro_far 0.0
+    set macro_count 0
+    foreach iterm [$inst getITerms] {
+      if { ![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] == "NULL" } {
+        continue
+      }
+      set loads {}
+      foreach load [[$iterm getNet] getITerms] {
+        if { $load != $iterm } {
+          lappend loads $load
+        }
+      }
+      set load [lindex $loads 0]
+      if { [llength $loads] != 1 || [[$load getMTerm] getName] != "D"
+           || ![is_scan_flop [$load getInst]] } {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] drives [llength $loads] pins, not one flop's D"
+        continue
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      lassign [$load getAvgXY] found flop_x flop_y
+      set distance [expr { [um [expr { abs($pin_x - $flop_x) + abs($pin_y - $flop_y) }]] }]
+      set macro_far [expr { max($macro_far, $distance) }]
+      incr macro_count
+      incr captures
+      if { $distance > $reach } {
+        lappend faults "[[$load getInst] getName] [format %.1f $distance] um from its pin"
+      }
+    }
+    if { $macro_count > 0 } {
+      puts [format "      capture  %-40s %3d flops, farthest %6.1f um" [$inst getName] $macro_count $macro_far]
+    }
+    set farthest [expr { max($farthest, $macro_far) }]
+  }
+  verdict [expr { $faults == {} && $captures > 0 }] capture-flops \
+    "$captures capture flops, farthest [format %.1f $farthest] um from its macro pin (at most $reach) [lrange $faults 0 2]"
 }
 
 puts [expr { $failures == 0 ? "floorplan check passed" : "floorplan check failed: $failures" }]

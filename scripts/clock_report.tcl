@@ -79,6 +79,23 @@ foreach clock_object [all_clocks] {
   lappend lines [summary $clock flops $flops]
   lappend lines [summary $clock sram $macros]
   lappend lines [summary $clock gates $gates]
+
+  # With CLOCK_MACROS, each macro's arrival and its advance on the
+  # flops' mean arrival, the designed offset of the C0 speed grade
+  if { [info exists ::env(CLOCK_MACROS)] && $::env(CLOCK_MACROS) == 1 && [llength $macros] > 0 } {
+    set flop_times [arrivals $flops]
+    set flop_mean [expr { [tcl::mathop::+ {*}$flop_times] / [llength $flop_times] }]
+    foreach pin $macros time [arrivals $macros] {
+      set name [string map {\\ {}} [get_full_name $pin]]
+      lappend macro_lines [format "%-9s %-44s %8.3f %8.3f" $clock [string range $name 0 end-6] \
+        $time [expr { $flop_mean - $time }]]
+    }
+  }
+}
+if { [info exists macro_lines] } {
+  lappend lines ""
+  lappend lines [format "%-9s %-44s %8s %8s" clock macro arrival advance]
+  lappend lines {*}[lsort -index 1 $macro_lines]
 }
 
 set report [open $::env(CLOCK_REPORT) w]
