@@ -110,6 +110,8 @@ LATE_THREADS := 8
 LATE_FLOW     = $(FLOW) $(FLOW_KEEP) NUM_CORES=$(LATE_THREADS) SKIP_REPORT_METRICS=1
 FLOW_LOGS    := $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/base
 CLOCK_DIR    := $(BUILD)/clocks
+# CLOCK_MACROS=1 adds each macro's advance on the flops to the report.
+CLOCK_MACROS ?=
 FINAL_DIR    := $(BUILD)/final
 
 cts: $(FLOW_RESULTS)/4_cts.odb
@@ -123,7 +125,7 @@ clock-report: $(CLOCK_DIR)/clocks.txt
 $(CLOCK_DIR)/clocks.txt: $(FLOW_RESULTS)/4_cts.odb scripts/clock_report.tcl
 	@mkdir -p $(CLOCK_DIR)
 	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) CLOCK_ODB=$< CLOCK_SDC=$(FLOW_RESULTS)/4_cts.sdc \
-	    CLOCK_REPORT=$@.new \
+	    CLOCK_REPORT=$@.new CLOCK_MACROS=$(CLOCK_MACROS) \
 	    $(LAYOUT_EXE) -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl \
 	    > $(CLOCK_DIR)/clock_report.log 2>&1 || { tail -20 $(CLOCK_DIR)/clock_report.log; exit 1; }
 	mv $@.new $@
@@ -219,10 +221,11 @@ early: $(PLACED_DEF)
 power-sources: $(FINAL_DIR)/$(DESIGN).def
 	python3 scripts/power_sources.py $< signoff/sched_power.toml
 
-# Whole sign-off of A0, A1 and B0 from the committed files, with the
+# Whole sign-off of A0, A1, B0 and C0 from the committed files, with the
 # project's own checks. The A1 respin is built on the routed A0 layout,
-# and B0 from its own RTL in build/b0. SIGNOFF_FLAGS may add --record or
-# --release.
+# B0 from its own RTL in build/b0 and C0 from its own in build/c0. The
+# layouts of A0, A1 and B0 must equal release 1.3's. SIGNOFF_FLAGS may
+# add --record or --release.
 SIGNOFF_FLAGS ?=
 
 signoff: gds power-sources clock-report check-floorplan xcheck xcheck-fault
@@ -230,22 +233,29 @@ signoff: gds power-sources clock-report check-floorplan xcheck xcheck-fault
 	$(MAKE) --no-print-directory a1-rtl a1-synth a1 a1-equiv a1-equiv-fault a1-scan clamp-proof clamp-proof-fault
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=build/a1/final/$(DESIGN).v \
 	    XCHECK_NETLIST_DIR=$(CHECKS_DIR)/xcheck_netlist_a1
-	$(MAKE) --no-print-directory xor xor-fault views views-fault release-defs release-defs-fault
+	$(MAKE) --no-print-directory xor xor-fault views views-fault
 	$(MAKE) --no-print-directory b0-rtl b0-gates b0-gates-fault b0-proof b0-proof-fault b0-xcheck b0-gds
 	$(MAKE) --no-print-directory b0-clock-report b0-check-floorplan b0-check-floorplan-fault b0-power-sources \
 	    b0-scan-shift b0-xcheck-netlist b0-equiv b0-spare-eco b0-spare-eco-fault views-b0
+	$(MAKE) --no-print-directory release-defs release-defs-fault
+	$(MAKE) --no-print-directory c0-rtl c0-proof c0-proof-fault c0-gates c0-xcheck c0-gds
+	$(MAKE) --no-print-directory c0-clock-report c0-check-floorplan c0-check-floorplan-fault c0-power-sources \
+	    c0-scan-shift c0-xcheck-netlist c0-equiv views-c0
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(LATE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	signoff run signoff/$(DESIGN)_a1.toml -j $(LATE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_a1 || status=1; \
 	signoff run signoff/$(DESIGN)_b0.toml -j $(LATE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_b0 || status=1; \
+	signoff run signoff/$(DESIGN)_c0.toml -j $(LATE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_c0 || status=1; \
 	$(MAKE) --no-print-directory views-compare-all views-compare-fault power-breakdown power-breakdown-fault \
-	    b0-power-breakdown power-compare || status=1; \
+	    b0-power-breakdown power-compare c0-power-breakdown c0-power-breakdown-fault c0-power-compare \
+	    c0-first-timing-routed || status=1; \
 	exit $$status
 
-ci: equiv early check-floorplan xcheck xcheck-fault a1-rtl b0-rtl
+ci: equiv early check-floorplan xcheck xcheck-fault a1-rtl b0-rtl c0-rtl
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	signoff run signoff/$(DESIGN)_a1.toml --only lock,design,bench --out build/signoff/ci_a1
 	signoff run signoff/$(DESIGN)_b0.toml --only lock,design,bench --out build/signoff/ci_b0
+	signoff run signoff/$(DESIGN)_c0.toml --only lock,design,bench --out build/signoff/ci_c0
 
 # Hand-off views, added checks and the A1 respin
 include $(wildcard mk/*.mk eco/*.mk)

@@ -1,9 +1,10 @@
 # ====================================================================
-# power.mk : workload power breakdown of the routed A0 and B0
+# power.mk : workload power breakdown of the routed A0, B0 and C0
 # ====================================================================
 
 .PHONY: power-breakdown power-breakdown-fault power-inputs power-enables power-analysis \
-        b0-power-breakdown b0-power-breakdown-fault power-compare power-compare-fault
+        b0-power-breakdown b0-power-breakdown-fault power-compare power-compare-fault \
+        c0-power-breakdown c0-power-breakdown-fault c0-power-compare
 
 POWER_DIR     ?= build/power
 POWER_BUILD   ?= $(BUILD)
@@ -44,7 +45,8 @@ power-inputs:
 # Verilator with seed 1. The same run on the elaborated RTL of the
 # design file, with every register enable counted at its clock, gives
 # the enables' share of the clock edges on exactly the same stimulus.
-POWER_WORKLOAD := +verilator+seed+1 +test=workload +period_ns=7.142
+POWER_PERIOD   ?= 7.142
+POWER_WORKLOAD  = +verilator+seed+1 +test=workload +period_ns=$(POWER_PERIOD)
 POWER_ENABLES   = $(POWER_DIR)/enables
 SRAM_MODELS     = $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
                   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -73,7 +75,7 @@ power-enables:
 # sign-off's (tools/README.rst), so the analysis runs in OpenROAD.
 POWER_ANALYSIS = $(POWER_DIR)/analysis
 POWER_RUN      = $(MAKE) --no-print-directory POWER_DIR=$(POWER_DIR) POWER_BUILD=$(POWER_BUILD) \
-                 POWER_SIGNOFF=$(POWER_SIGNOFF) POWER_DESIGN=$(POWER_DESIGN)
+                 POWER_SIGNOFF=$(POWER_SIGNOFF) POWER_DESIGN=$(POWER_DESIGN) POWER_PERIOD=$(POWER_PERIOD)
 
 power-analysis:
 	mkdir -p $(POWER_ANALYSIS)
@@ -91,7 +93,14 @@ b0-power-breakdown: POWER_BUILD   = $(B0_BUILD)
 b0-power-breakdown: POWER_SIGNOFF = build/signoff/$(DESIGN)_b0
 b0-power-breakdown: POWER_DESIGN  = $(B0_SRC)/design.json
 
-power-breakdown b0-power-breakdown:
+# C0 likewise, with its workload run at its own core period
+c0-power-breakdown: POWER_DIR     = build/power_c0
+c0-power-breakdown: POWER_BUILD   = $(C0_BUILD)
+c0-power-breakdown: POWER_SIGNOFF = build/signoff/$(DESIGN)_c0
+c0-power-breakdown: POWER_DESIGN  = $(C0_SRC)/design.json
+c0-power-breakdown: POWER_PERIOD  = 6.25
+
+power-breakdown b0-power-breakdown c0-power-breakdown:
 	$(POWER_RUN) power-inputs
 	rm -rf $(POWER_DIR) && mkdir -p $(POWER_ENABLES)
 	$(POWER_RUN) power-enables power-analysis
@@ -127,7 +136,14 @@ b0-power-breakdown-fault: POWER_FAULT_CASES = unknown_cell spare_gate_unclocked
 
 POWER_FAULT_LAYOUT = $(POWER_DIR)/fault/changed_layout
 
-power-breakdown-fault b0-power-breakdown-fault:
+c0-power-breakdown-fault: POWER_DIR         = build/power_c0
+c0-power-breakdown-fault: POWER_BUILD       = $(C0_BUILD)
+c0-power-breakdown-fault: POWER_SIGNOFF     = build/signoff/$(DESIGN)_c0
+c0-power-breakdown-fault: POWER_DESIGN      = $(C0_SRC)/design.json
+c0-power-breakdown-fault: POWER_PERIOD      = 6.25
+c0-power-breakdown-fault: POWER_FAULT_CASES = unknown_cell spare_gate_unclocked
+
+power-breakdown-fault b0-power-breakdown-fault c0-power-breakdown-fault:
 	test -s $(POWER_ANALYSIS)/cells.tsv
 	rm -rf $(POWER_FAULT_LAYOUT) && mkdir -p $(POWER_FAULT_LAYOUT)
 	sed -f tests/cases/power_bad/changed_layout.sed $(POWER_DEF) > $(POWER_FAULT_LAYOUT)/$(DESIGN).def
@@ -164,3 +180,8 @@ power-compare-fault:
 	    echo 'the power comparison passed a summary without a class'; exit 1; fi
 	grep "^POWER ERROR: .* classes add up to" $(POWER_COMPARE)/fault/compare.log
 	echo 'the power comparison stopped at the summary without a class'
+
+# B0 and C0 side by side, each at its own core period
+c0-power-compare:
+	$(MAKE) --no-print-directory power-compare POWER_BEFORE=build/power_b0 POWER_AFTER=build/power_c0 \
+	    POWER_LABELS='B0 C0' POWER_COMPARE=build/power_compare_c0

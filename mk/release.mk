@@ -1,28 +1,32 @@
 # ====================================================================
-# release.mk : A0 and A1 layouts against release 1.0.1
+# release.mk : A0, A1 and B0 layouts against release 1.3
 # ====================================================================
 
 .PHONY: release-sums release-defs release-defs-fault
 
-RELEASE_SUMS   := runs/release_1_0_1.md5
+RELEASE_SUMS   := runs/release_1_3.md5
 RELEASE_DEF_A0 ?= $(FINAL_DIR)/$(DESIGN).def
 RELEASE_DEF_A1 ?= build/a1/final/$(DESIGN).def
+RELEASE_DEF_B0 ?= $(B0_BUILD)/final/$(DESIGN).def
 RELEASE_DIR    := $(CHECKS_DIR)/release
 
-# Written once from a build of the release commit, then committed
+# The checksums of release 1.3 are those that run 27 recorded; those of
+# release 1.0.1 stay in runs/release_1_0_1.md5, from make release-sums
+# at that release. RELEASE_SUMS may name a new file to write.
 release-sums:
-	test -s $(RELEASE_DEF_A0) && test -s $(RELEASE_DEF_A1)
-	{ echo '# Final DEF checksums of release 1.0.1, written by make release-sums'; \
+	test -s $(RELEASE_DEF_A0) && test -s $(RELEASE_DEF_A1) && test -s $(RELEASE_DEF_B0)
+	{ echo '# Final DEF checksums written by make release-sums'; \
 	  echo '# from a build of commit $(shell git rev-parse --short HEAD)'; \
 	  echo "A0 $$(md5sum < $(RELEASE_DEF_A0) | cut -d' ' -f1)"; \
-	  echo "A1 $$(md5sum < $(RELEASE_DEF_A1) | cut -d' ' -f1)"; } > $(RELEASE_SUMS)
+	  echo "A1 $$(md5sum < $(RELEASE_DEF_A1) | cut -d' ' -f1)"; \
+	  echo "B0 $$(md5sum < $(RELEASE_DEF_B0) | cut -d' ' -f1)"; } > $(RELEASE_SUMS)
 	cat $(RELEASE_SUMS)
 
-# Both layouts must equal the release byte for byte.
+# Every released layout must equal the release byte for byte.
 release-defs:
 	status=0; \
-	for revision in A0 A1; do \
-	    if [ $$revision = A0 ]; then file=$(RELEASE_DEF_A0); else file=$(RELEASE_DEF_A1); fi; \
+	for revision in A0 A1 B0; do \
+	    case $$revision in A0) file=$(RELEASE_DEF_A0);; A1) file=$(RELEASE_DEF_A1);; B0) file=$(RELEASE_DEF_B0);; esac; \
 	    test -s $$file || { echo "RELEASE ERROR: missing $$file"; exit 1; }; \
 	    expected=$$(awk -v revision=$$revision '$$1 == revision { print $$2 }' $(RELEASE_SUMS)); \
 	    test -n "$$expected" || { echo "RELEASE ERROR: no checksum for $$revision"; exit 1; }; \

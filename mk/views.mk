@@ -1,8 +1,8 @@
 # ====================================================================
-# views.mk : hand-off views of the A0, A1 and B0 layouts
+# views.mk : hand-off views of the A0, A1, B0 and C0 layouts
 # ====================================================================
 
-.PHONY: views views-a0 views-a1 views-b0 views-fault view-files view-faults
+.PHONY: views views-a0 views-a1 views-b0 views-c0 views-fault view-files view-faults
 
 VIEWS_DIR := build/views
 
@@ -15,6 +15,8 @@ VIEWS_A1_SOURCE   ?= build/a1
 VIEWS_A1_DATABASE ?= $(VIEWS_A1_SOURCE)/flow/results/ihp-sg13g2/$(DESIGN)/eco_a1/6_final.odb
 VIEWS_B0_SOURCE   ?= build/b0/$(DESIGN)
 VIEWS_B0_DATABASE ?= $(VIEWS_B0_SOURCE)/results/ihp-sg13g2/$(DESIGN)/base/6_final.odb
+VIEWS_C0_SOURCE   ?= build/c0/$(DESIGN)
+VIEWS_C0_DATABASE ?= $(VIEWS_C0_SOURCE)/results/ihp-sg13g2/$(DESIGN)/base/6_final.odb
 
 views: views-a0 views-a1
 
@@ -30,6 +32,11 @@ views-a1:
 views-b0:
 	$(MAKE) --no-print-directory view-files VIEW_REVISION=b0 \
 	    VIEW_SOURCE=$(VIEWS_B0_SOURCE) VIEW_DATABASE=$(VIEWS_B0_DATABASE)
+
+# C0 runs clk_core at 6.25 ns, so its views take C0's constraints.
+views-c0:
+	$(MAKE) --no-print-directory view-files VIEW_REVISION=c0 FUNC_SDC=$(C0_SDC) \
+	    VIEW_SOURCE=$(VIEWS_C0_SOURCE) VIEW_DATABASE=$(VIEWS_C0_DATABASE)
 
 # ====================================================================
 # Corners and modes
@@ -90,7 +97,7 @@ $(VIEW_OUT)/inputs.md5: FORCE
 	@for input in $(filter-out $(VIEW_DATABASE),$(VIEW_INPUTS)); do \
 	    test -s $$input || { echo "$(VIEW_REVISION) is not built: $$input is missing"; exit 1; }; done
 	@test -s $(VIEW_DATABASE) || { echo "$(VIEW_REVISION) has no routed database at $(VIEW_DATABASE)" \
-	    "(set VIEWS_A0_DATABASE, VIEWS_A1_DATABASE or VIEWS_B0_DATABASE)"; exit 1; }
+	    "(set VIEWS_A0_DATABASE, VIEWS_A1_DATABASE, VIEWS_B0_DATABASE or VIEWS_C0_DATABASE)"; exit 1; }
 	@mkdir -p $(@D)
 	@md5sum $(VIEW_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -248,13 +255,14 @@ view-faults:
 # after that revision's sign-off, whose folder is VIEWS_<revision>_SIGNOFF,
 # and first checks that the sign-off judged the layout of the views.
 # views-compare is A0's alone, as make signoff runs it.
-.PHONY: views-compare views-compare-a0 views-compare-a1 views-compare-b0 views-compare-all \
+.PHONY: views-compare views-compare-a0 views-compare-a1 views-compare-b0 views-compare-c0 views-compare-all \
         views-compare-fault view-compare view-compare-fault
 
 VIEWS_SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 VIEWS_A0_SIGNOFF  ?= $(VIEWS_SIGNOFF_DIR)
 VIEWS_A1_SIGNOFF  ?= build/signoff/$(DESIGN)_a1
 VIEWS_B0_SIGNOFF  ?= build/signoff/$(DESIGN)_b0
+VIEWS_C0_SIGNOFF  ?= build/signoff/$(DESIGN)_c0
 VIEW_PORT_CLOCKS  := trk_* clk_core path_* clk_core apb_* clk_apb
 VIEW_COMPARED     := slow_1p08V_125C fast_1p32V_m40C
 
@@ -276,10 +284,14 @@ $(eval $(call views-compare-revision,a0,A0))
 $(eval $(call views-compare-revision,a1,A1))
 $(eval $(call views-compare-revision,b0,B0))
 
+views-compare-c0: views-c0
+	$(MAKE) --no-print-directory view-compare VIEW_REVISION=c0 FUNC_SDC=$(C0_SDC) VIEW_SOURCE=$(VIEWS_C0_SOURCE) \
+	    VIEW_DATABASE=$(VIEWS_C0_DATABASE) VIEW_SIGNOFF=$(VIEWS_C0_SIGNOFF)
+
 # Every revision is compared, and the first failure does not stop the others
 views-compare-all:
 	status=0; \
-	for revision in a0 a1 b0; do $(MAKE) --no-print-directory views-compare-$$revision || status=1; done; \
+	for revision in a0 a1 b0 c0; do $(MAKE) --no-print-directory views-compare-$$revision || status=1; done; \
 	exit $$status
 
 views-compare-fault: views-compare
