@@ -9,7 +9,8 @@ Gislaved-SCHED design review
 The plan was reviewed against the requirements before the RTL, by working
 concrete cases through it. A second review added cases R-1 to R-3. The B0
 power revision was reviewed in the same way before its design, which added
-DR-9 to DR-12. Each row below gives the failing case, its severity, the fix
+DR-9 to DR-12, and the C0 speed grade before its speed patch, which added
+DR-13 to DR-15. Each row below gives the failing case, its severity, the fix
 now in the specification, and the bench run or layout run that covers it.
 Bench runs are named by their plusargs (``test=NAME``).
 
@@ -163,3 +164,56 @@ Bench runs are named by their plusargs (``test=NAME``).
      - The outline stays. B0's utilization, measured at its floorplan, is
        its own target.
      - ``make b0-check-floorplan`` with B0's figure
+   * - DR-13
+     - ``path_ready`` reaches the path queue macro's ``A_MEN``, ``A_WEN``,
+       ``A_REN`` and ``A_ADDR`` in the cycle in which it is high, so the
+       macro is a register on a port path, which the sign-off holds within
+       0.5 ns of the flops' mean clock arrival. The first plan clocked all
+       ten macros 0.8 ns ahead. B0's routed layout at 6.25 ns fails from
+       ``path_ready`` into ``u_pathq.stored`` at -0.21 ns (run 28).
+     - Fails the sign-off's clocks check and setup
+     - The queue macro has a clock driver of its own, with a lead of 0.35
+       ns, at most 0.45 ns ahead of the flops' mean (specification, section
+       16.3). Laid out at 6.25 ns, B0's RTL closed every ``path_ready`` path
+       by repair (the queue's pins +0.60 to +0.68 ns, run 28), so the queue's
+       enables keep B0's logic and no output buffer is added.
+     - ``make c0-first-timing`` (the queue's port path and read by class),
+       the clock report's advance per macro (``make c0-clock-report``), C0's
+       sign-off (clocks and setup in ``func``), the locked bench's
+       ``test=queue``, ``test=edges`` and ``test=mixed`` runs on C0's RTL and
+       netlist
+   * - DR-14
+     - At 6.25 ns with 0.8 ns of advance, A0's age read lands near -0.38
+       ns, and the plan had taken 5.48 ns for a read of at most 5.30 ns
+       (5.57 ns with the derate). B0's layout at 6.25 ns fails the age read
+       at -0.36 ns: its capture flop sits 146 fF away behind a ``buf_1``,
+       while the banks' address pins fail at -0.22 ns with their clock 0.69
+       ns ahead (run 28).
+     - Misses setup
+     - Every capture flop is placed at its macro's pins after global
+       placement, with nothing between the pin and the flop, so that the age
+       data is carried to the slices only after its capture. The advance
+       stays at B0's 0.5 ns lead for the banks and the age macro (section
+       16.3).
+     - ``make c0-first-timing`` (the read class and each macro's read and
+       input slack), the clock report's advance per macro, the capture flop
+       rule of ``make c0-check-floorplan`` and its failing case ``make
+       c0-check-floorplan-fault``, C0's sign-off setup and hold at both
+       corners
+   * - DR-15
+     - The single age port captures the last tile at edge 4 and the scores
+       of all four slices are due at edge 5. B0's layout at 6.25 ns fails
+       it at 47 partial-sum registers, worst -0.33 ns, through about 20
+       levels of ripple logic after 1.2 ns of fanout and wire; laid out at
+       6.25 ns from its RTL, 2 endpoints stay at -0.061 ns, and the compare
+       stages at -0.085 ns (run 28).
+     - Misses setup
+     - A path class of its own. The scores stay at edge 5, and the age term
+       enters a parallel-prefix adder in the scorer in place of a ripple;
+       the compare of edge 6 takes a two-level key compare (``c0/speed.patch``,
+       section 16.1). Every register stays, and ``make c0-proof`` proves both
+       modules equal to B0's.
+     - The class's slack in ``make c0-first-timing`` and in C0's sign-off,
+       ``make c0-proof`` and its failing case ``make c0-proof-fault``, the
+       locked bench's ``test=workload`` and ``test=window`` runs on C0's RTL
+       and netlist
