@@ -13,7 +13,7 @@ c0-equiv: c0-final
 # ====================================================================
 # Four-state reset checks
 # ====================================================================
-c0-xcheck: $(C0_DESIGN)
+c0-xcheck: c0-rtl
 	$(MAKE) --no-print-directory xcheck XCHECK_RTL=$(dir $(C0_DESIGN))rtl XCHECK_DIR=$(C0_BUILD)/xcheck
 
 c0-xcheck-netlist: c0-final
@@ -44,7 +44,7 @@ c0-scan-shift: c0-final
 # the same enables and flops.
 C0_GATES := build/c0/gates
 
-c0-gates: $(C0_SRC)/design.json b0-gates
+c0-gates: c0-rtl b0-gates
 	rm -rf $(C0_GATES) && mkdir -p $(C0_GATES)
 	python3 scripts/b0_gates.py --reference $(B0_A1)/design.json --design $(C0_SRC)/design.json \
 	    --out $(C0_GATES) --min-flops $(B0_MIN_FLOPS) > $(C0_GATES)/gates.log 2>&1 \

@@ -13,7 +13,7 @@
 #   paths that the speed patch answers, so its verdict is not taken, only
 #   its figures, which must be there.
 
-.PHONY: c0-first-timing c0-first-timing-routed c0-first-timing-repaired
+.PHONY: c0-first-timing c0-first-timing-routed c0-first-timing-repaired c0-timing-classes
 
 C0_MEASURE       := build/c0/measure
 # Setup endpoints are listed up to this slack, so that every macro's
@@ -67,3 +67,11 @@ c0-first-timing-repaired:
 	grep -E '^(PASS|FAIL|figures|SIGNOFF)' $(C0_MEASURE)/b0_repaired_signoff.log
 	grep -q '^figures: period_ns=6.25 ' $(C0_MEASURE)/b0_repaired_signoff.log
 	$(call c0-time-routed,b0_repaired,$(C0_B0_AT_6250)/final/$(DESIGN).def,build/signoff/c0_b0_6250/parasitics,B0 RTL laid out at 6.25 ns with repair)
+
+# ====================================================================
+# C0 by the same classes
+# ====================================================================
+# C0's routed layout on the parasitics of its own sign-off, listed by
+# the same classes and macros, after make signoff
+c0-timing-classes:
+	$(call c0-time-routed,c0_signoff,$(C0_BUILD)/final/$(DESIGN).def,build/signoff/$(DESIGN)_c0,C0 routed layout at 6.25 ns)
