@@ -240,7 +240,7 @@ signoff: gds power-sources clock-report check-floorplan xcheck xcheck-fault
 	$(MAKE) --no-print-directory release-defs release-defs-fault
 	$(MAKE) --no-print-directory c0-rtl c0-proof c0-proof-fault c0-gates c0-xcheck c0-gds
 	$(MAKE) --no-print-directory c0-clock-report c0-check-floorplan c0-check-floorplan-fault c0-power-sources \
-	    c0-scan-shift c0-xcheck-netlist c0-equiv views-c0
+	    c0-scan-shift c0-xcheck-netlist c0-equiv c0-fold-fault views-c0
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(LATE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	signoff run signoff/$(DESIGN)_a1.toml -j $(LATE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_a1 || status=1; \

@@ -2,13 +2,34 @@
 # c0_checks.mk : equivalence, reset, scan, feed point and gate checks of C0
 # ====================================================================
 
-.PHONY: c0-equiv c0-xcheck c0-xcheck-netlist c0-power-sources c0-scan-shift c0-gates
+.PHONY: c0-equiv c0-fold-fault c0-xcheck c0-xcheck-netlist c0-power-sources c0-scan-shift c0-gates
 
 # ====================================================================
 # Routed netlist against the C0 RTL
 # ====================================================================
+# The clock tree stage copies the clock gates whose registers spread
+# wide, and the checker can't pair a copy with the RTL's one gate. Each
+# copy is folded back onto its original in a copy of the netlist, which
+# is refused unless the copy is the same cell with the original's
+# enable, test input and clock through buffers alone; the folded
+# netlist is then proved equal to the RTL. The netlist synthesized from
+# the RTL holds no copy.
+C0_FOLD_DIR  = $(C0_BUILD)/fold
+
 c0-equiv: c0-final
-	$(call eco-equivalence,$(C0_BUILD)/equiv,$(C0_BUILD)/final/$(DESIGN).v,$(C0_RTL_FILES),$(C0_BUILD)/synth/stages)
+	rm -rf $(C0_FOLD_DIR) && mkdir -p $(C0_FOLD_DIR)
+	python3 scripts/c0/fold_gate_copies.py $(C0_BUILD)/final/$(DESIGN).v $(C0_FOLD_DIR)/$(DESIGN).v
+	$(call eco-equivalence,$(C0_BUILD)/equiv,$(C0_FOLD_DIR)/$(DESIGN).v,$(C0_RTL_FILES),$(C0_BUILD)/synth/stages)
+
+# One copy moved onto the path queue's read enable, which the fold must
+# refuse
+c0-fold-fault: c0-final
+	rm -rf $(C0_FOLD_DIR)/fault && mkdir -p $(C0_FOLD_DIR)/fault
+	python3 tests/cases/fold_bad/other_enable.py $(C0_BUILD)/final/$(DESIGN).v $(C0_FOLD_DIR)/fault/bad.v
+	if python3 scripts/c0/fold_gate_copies.py $(C0_FOLD_DIR)/fault/bad.v $(C0_FOLD_DIR)/fault/$(DESIGN).v \
+	    > $(C0_FOLD_DIR)/fault/fold.log; then echo 'the fold passed a copy on another enable'; exit 1; fi
+	grep '^FOLD FAIL: .* GATE comes from' $(C0_FOLD_DIR)/fault/fold.log
+	echo 'the fold refused the copy on another enable'
 
 # ====================================================================
 # Four-state reset checks
