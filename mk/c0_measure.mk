@@ -74,4 +74,4 @@ c0-first-timing-repaired:
 # C0's routed layout on the parasitics of its own sign-off, listed by
 # the same classes and macros, after make signoff
 c0-timing-classes:
-	$(call c0-time-routed,c0_signoff,$(C0_BUILD)/final/$(DESIGN).def,build/signoff/$(DESIGN)_c0,C0 routed layout at 6.25 ns)
+	$(call c0-time-routed,c0_signoff,$(C0_BUILD)/final/$(DESIGN).def,build/signoff/$(DESIGN)_c0/parasitics,C0 routed layout at 6.25 ns)

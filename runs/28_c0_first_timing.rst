@@ -24,10 +24,10 @@ Both listings come from ``scripts/c0/timing_ends.tcl``, which writes every
 endpoint of the slow corner up to a slack of 2.0 ns and of the fast
 corner up to 0.1 ns, and ``scripts/c0/path_classes.py``, which sorts the
 failing endpoints by the path classes of the C0 plan (specification,
-section 16) and gives each macro's worst read and worst input. Its
-worst setup slack equals the sign-off's own (-0.0848 against -0.084572
-ns for the second). An endpoint of no class would be listed as
-"Other"; none was.
+section 16), with each class's worst slack among the listed endpoints,
+and gives each macro's worst read and worst input. Its worst setup slack
+equals the sign-off's own (-0.0848 against -0.084572 ns for the second).
+A failing endpoint of no class would be counted as "Other"; none was.
 
 1. B0's routed layout at 6.25 ns
 ================================
@@ -39,19 +39,19 @@ ns for the second). An endpoint of no class would be listed as
 
    Setup: 85 failing endpoints, worst -0.359 ns, total -8.976 ns.
 
-   ================================================  =====  ========  ========  ============================================================
-   Path class                                        Count  Worst ns  Total ns  Worst endpoint (startpoint, levels)
-   ================================================  =====  ========  ========  ============================================================
-   Age term into the scores (edge 4 to 5)               47    -0.330    -5.193  g_slice[3].u_slice.partials[73]$_DFF_P_/D (u_age.forward_row[3]$_DFF_P_/Q, 25)
-   Macro output to its capture flop                      4    -0.359    -0.831  u_age.u_macro.q[18]$_DFF_P_/D (u_age.u_macro.u_macro/A_DOUT[18], 2)
-   Compare stages (edges 6 and 7)                       22    -0.223    -2.029  g_slice[3].u_slice.best_key[12]$_DFF_P_/D (g_slice[3].u_slice.partials[92]$_DFF_P_/Q, 23)
-   Next state to the macros' addresses (edge 8 = 0)     11    -0.221    -0.711  g_slice[0].u_slice.u_bank_b.u_macro/A_ADDR[1] (g_slice[0].u_slice.copy_key[1][1]$_DFF_P_/Q, 22)
-   Path queue and path_ready                             1    -0.212    -0.212  u_pathq.stored[8]$_DFF_PN0_/D (path_ready, 19)
-   Ingest                                                0         -         -  -
-   Clock gate enables                                    0         -         -  -
-   trk_* and path_* ports                                0         -         -  -
-   Other                                                 0         -         -  -
-   ================================================  =====  ========  ========  ============================================================
+   ================================================  =======  ========  ========  ============================================================
+   Path class                                        Failing  Worst ns  Total ns  Worst endpoint (startpoint, levels)
+   ================================================  =======  ========  ========  ============================================================
+   Age term into the scores (edge 4 to 5)                 47    -0.330    -5.193  g_slice[3].u_slice.partials[73]$_DFF_P_/D (u_age.forward_row[3]$_DFF_P_/Q, 25)
+   Macro output to its capture flop                        4    -0.359    -0.831  u_age.u_macro.q[18]$_DFF_P_/D (u_age.u_macro.u_macro/A_DOUT[18], 2)
+   Compare stages (edges 6 and 7)                         22    -0.223    -2.029  g_slice[3].u_slice.best_key[12]$_DFF_P_/D (g_slice[3].u_slice.partials[92]$_DFF_P_/Q, 23)
+   Next state to the macros' addresses (edge 8 = 0)       11    -0.221    -0.711  g_slice[0].u_slice.u_bank_b.u_macro/A_ADDR[1] (g_slice[0].u_slice.copy_key[1][1]$_DFF_P_/Q, 22)
+   Path queue and path_ready                               1    -0.212    -0.212  u_pathq.stored[8]$_DFF_PN0_/D (path_ready, 19)
+   Ingest                                                  0    +0.021         -  u_ingest.room$_DFF_PN1_/D (trk_valid, 9)
+   Clock gate enables                                      0    +1.050         -  u_frame.u_count_gate.u_cell/GATE (u_core_reset.stage[1]$_DFF_PN0_/Q, 10)
+   trk_* and path_* ports                                  0    +0.081         -  u_frame.clear_a[1]$_DFF_PN1_/D (path_sync, 10)
+   Other                                                   0    +0.043         -  g_slice[2].u_slice.window[62]$_DFF_P_/D (u_frame.plan_b[2]$_DFF_PN0_/Q, 14)
+   ================================================  =======  ========  ========  ============================================================
 
    Macros: worst read and worst input slack, ns (endpoints within 2.0 ns listed).
 
@@ -77,6 +77,8 @@ The age term (47 registers) and the compare stages (22) hold most of the
 total. The age macro's read fails at its capture flop ``q[18]``, which the
 placer pulled toward the slices that it feeds (DR-14), and the banks'
 address pins of slice 0 fail at -0.22 ns behind the bank clock's lead.
+``u_ingest.room`` keeps +0.021 ns on the sign-off's parasitics, where the
+plan's figures had it failing.
 ``path_ready`` into ``u_pathq.stored`` fails at -0.21 ns (DR-13). Hold
 still passes at the fast corner.
 
@@ -107,19 +109,19 @@ sign-off's timing group then gave::
 
    Setup: 7 failing endpoints, worst -0.085 ns, total -0.255 ns.
 
-   ================================================  =====  ========  ========  ============================================================
-   Path class                                        Count  Worst ns  Total ns  Worst endpoint (startpoint, levels)
-   ================================================  =====  ========  ========  ============================================================
-   Age term into the scores (edge 4 to 5)                2    -0.061    -0.096  g_slice[1].u_slice.partials[8]$_DFF_P_/D (u_age.u_macro.q[2]$_DFF_P_/Q, 23)
-   Macro output to its capture flop                      0         -         -  -
-   Compare stages (edges 6 and 7)                        5    -0.085    -0.159  g_slice[2].u_slice.best_key[1]$_DFF_P_/D (g_slice[2].u_slice.partials[28]$_DFF_P_/Q, 23)
-   Next state to the macros' addresses (edge 8 = 0)      0         -         -  -
-   Path queue and path_ready                             0         -         -  -
-   Ingest                                                0         -         -  -
-   Clock gate enables                                    0         -         -  -
-   trk_* and path_* ports                                0         -         -  -
-   Other                                                 0         -         -  -
-   ================================================  =====  ========  ========  ============================================================
+   ================================================  =======  ========  ========  ============================================================
+   Path class                                        Failing  Worst ns  Total ns  Worst endpoint (startpoint, levels)
+   ================================================  =======  ========  ========  ============================================================
+   Age term into the scores (edge 4 to 5)                  2    -0.061    -0.096  g_slice[1].u_slice.partials[8]$_DFF_P_/D (u_age.u_macro.q[2]$_DFF_P_/Q, 23)
+   Macro output to its capture flop                        0    +0.059         -  u_age.u_macro.q[21]$_DFF_P_/D (u_age.u_macro.u_macro/A_DOUT[21], 2)
+   Compare stages (edges 6 and 7)                          5    -0.085    -0.159  g_slice[2].u_slice.best_key[1]$_DFF_P_/D (g_slice[2].u_slice.partials[28]$_DFF_P_/Q, 23)
+   Next state to the macros' addresses (edge 8 = 0)        0    +0.152         -  g_slice[3].u_slice.u_bank_b.u_macro/A_ADDR[7] (g_slice[3].u_slice.copy_key[0][2]$_DFF_P_/Q, 25)
+   Path queue and path_ready                               0    +0.309         -  u_pathq.stored[8]$_DFF_PN0_/D (path_ready, 17)
+   Ingest                                                  0    +0.564         -  u_ingest.room$_DFF_PN1_/D (trk_valid, 8)
+   Clock gate enables                                      0    +1.954         -  u_frame.u_count_gate.u_cell/GATE (u_core_reset.stage[1]$_DFF_PN0_/Q, 7)
+   trk_* and path_* ports                                  0    +0.448         -  u_frame.clear_a[0]$_DFF_PN1_/D (path_sync, 10)
+   Other                                                   0    +0.181         -  g_slice[2].u_slice.window[46]$_DFF_P_/D (u_frame.plan_b[2]$_DFF_PN0_/Q, 10)
+   ================================================  =======  ========  ========  ============================================================
 
    Macros: worst read and worst input slack, ns (endpoints within 2.0 ns listed).
 

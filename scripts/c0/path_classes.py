@@ -71,29 +71,40 @@ def main():
     print(title)
     print("=" * len(title))
     print()
+    every = read(setup_path)
+    if not every:
+        sys.exit(f"path_classes.py: {setup_path} lists no endpoint")
     print(f"Setup: {len(setup)} failing endpoints, worst "
-          f"{min((row[1] for row in setup), default=0.0):+.3f} ns, total "
+          f"{min(row[1] for row in every):+.3f} ns, total "
           f"{sum(row[1] for row in setup):+.3f} ns.")
     print()
+    # Count and total are of the failing endpoints; the worst slack and
+    # its endpoint are of every listed endpoint of the class, so that a
+    # class that passes shows its margin.
     groups = {key: [] for key, _ in CLASSES}
-    for row in setup:
-        groups[path_class(row[2], row[3])].append(row)
+    listed = {key: [] for key, _ in CLASSES}
+    for row in read(setup_path):
+        key = path_class(row[2], row[3])
+        listed[key].append(row)
+        if row[1] < 0.0:
+            groups[key].append(row)
     width = max(len(label) for _, label in CLASSES)
-    print(f"{'=' * width}  =====  ========  ========  {'=' * 60}")
-    print(f"{'Path class':{width}}  Count  Worst ns  Total ns  Worst endpoint (startpoint, levels)")
-    print(f"{'=' * width}  =====  ========  ========  {'=' * 60}")
+    print(f"{'=' * width}  =======  ========  ========  {'=' * 60}")
+    print(f"{'Path class':{width}}  Failing  Worst ns  Total ns  Worst endpoint (startpoint, levels)")
+    print(f"{'=' * width}  =======  ========  ========  {'=' * 60}")
     for key, label in CLASSES:
         rows = groups[key]
-        if not rows:
-            print(f"{label:{width}}  {0:5d}  {'-':>8}  {'-':>8}  -")
+        total = f"{sum(r[1] for r in rows):+8.3f}" if rows else f"{'-':>8}"
+        if not listed[key]:
+            print(f"{label:{width}}  {0:7d}  {'-':>8}  {total}  -")
             continue
-        worst = min(rows, key=lambda row: row[1])
-        print(f"{label:{width}}  {len(rows):5d}  {worst[1]:+8.3f}  {sum(r[1] for r in rows):+8.3f}  "
+        worst = min(listed[key], key=lambda row: row[1])
+        print(f"{label:{width}}  {len(rows):7d}  {worst[1]:+8.3f}  {total}  "
               f"{worst[2]} ({worst[3]}, {worst[4]})")
-    print(f"{'=' * width}  =====  ========  ========  {'=' * 60}")
+    print(f"{'=' * width}  =======  ========  ========  {'=' * 60}")
     print()
     if groups["other"]:
-        print("Endpoints of no class:")
+        print("Failing endpoints of no class:")
         print()
         for row in groups["other"]:
             print(f"- {row[1]:+.3f} ns {row[2]} from {row[3]}")

@@ -74,7 +74,7 @@ CLOCK_LEVELS = [
     ("trunk", "Trunk: root, hub, branches", r"clock_(root|hub|branch_(north|south))\d*"),
     ("row", "Row, east row and gate row buffers", r"clock_(east_row|gate_row|row)_\d+"),
     ("tap", "Register, spare, gate and APB taps", r"clock_(tap|tap_spare|gates)_(channel|east)_[\d_]+|clock_apb\d*"),
-    ("sram", "SRAM clock drivers", r"clock_sram_(\d+|east)\d*"),
+    ("sram", "SRAM clock drivers", r"clock_sram_(\d+|east|age|queue)\d*"),
     ("gate_buffer", "Gate buffers", r"clock_gated\d*"),
     ("balance", "Balance chains", r"clock_delay\d*"),
     ("own_buffer", "Script's trees, buffers and trims", r"ctree_(mid|spare|trim)_\d+"),
