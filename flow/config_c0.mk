@@ -51,10 +51,13 @@ export SCHED_SRAM_LEADS       = 0 0.5 1 0.5 2 0.5 3 0.5 age 0.5 queue 0.35
 # ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
-# A gate whose registers spread over more than 400 um is split, with a
-# copy of the gate for each part. On C0's placement three slices' copy
-# registers lay in two groups 700 um apart, and their gates arrived at
-# 2.27 to 2.30 ns, 0.2 to 0.3 ns after the other branches even when moved
-# up their gate tap's tree, which set the chains' target 0.17 ns later
-# and took the flops' insertion past 2.2 ns (runs/29_c0_layout.rst).
-export SCHED_GATE_SPLIT_SPAN       = 400
+# A gate whose registers spread over more than 600 um is split at the
+# median, with a copy of the gate for each part. On C0's placement three
+# slices' copy registers lay in two groups 700 um apart, and their gates
+# arrived at 2.27 to 2.30 ns, 0.2 to 0.3 ns after the other branches even
+# when moved up their gate tap's tree, which set the chains' target 0.17
+# ns later and took the flops' insertion past 2.2 ns. A span of 400 um
+# split 33 gates and took the tree cells to 23,028 um2; a cut at gaps of
+# 200 um left the new parts late or the trim short of its window
+# (runs/29_c0_layout.rst).
+export SCHED_GATE_SPLIT_SPAN       = 600
