@@ -1664,6 +1664,13 @@ report_balance final $roots [branch_arrivals $roots] $target
 set apb_net [[$block findBTerm clk_apb] getNet]
 set apb_sinks [$apb_net getITerms]
 set apb_location [centroid [lmap iterm $apb_sinks { pin_location $iterm }]]
+# With SCHED_APB_TAP_AT_PIN the tap stands at the clk_apb pin, so that
+# the port's weak driver sees a short wire.
+if { [info exists ::env(SCHED_APB_TAP_AT_PIN)] && $::env(SCHED_APB_TAP_AT_PIN) == 1 } {
+  set apb_box [[lindex [[$block findBTerm clk_apb] getBPins] 0] getBBox]
+  set apb_location [list [microns [expr { ([$apb_box xMin] + [$apb_box xMax]) / 2 }]] \
+    [microns [expr { ([$apb_box yMin] + [$apb_box yMax]) / 2 }]]]
+}
 lassign [add_buffer clock_apb $tap_cell $apb_sinks $apb_location] apb_tap apb_tap_net
 
 # Timing repair after the stage resized and rebuffered the trees built

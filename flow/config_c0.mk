@@ -61,3 +61,10 @@ export SCHED_SRAM_LEADS       = 0 0.5 1 0.5 2 0.5 3 0.5 age 0.5 queue 0.35
 # 200 um left the new parts late or the trim short of its window
 # (runs/29_c0_layout.rst).
 export SCHED_GATE_SPLIT_SPAN       = 600
+
+# The APB tap stands at the clk_apb pin. At the centroid of its
+# registers, the APB spare flops behind their spare gate reached 0.504
+# ns, over the 0.5 ns of the APB clock's insertion, with 0.1 ns edges on
+# the port's wire; a 16x tap there took them to 0.516 ns
+# (runs/29_c0_layout.rst).
+export SCHED_APB_TAP_AT_PIN        = 1
