@@ -22,6 +22,8 @@ formats and the register map are given in the interface specification
 
 The block is one flat level, implemented in IHP SG13G2 with ten single-port
 SRAM macros. The A1 revision is a metal-only change of the routed A0 layout.
+B0 is a full-layer respin with A1's function at lower power (section 15),
+and C0 one at 160 MHz, 20.0 M points/s, with B0's power design (section 16).
 
 2. Clocks, resets and modes
 ===========================
@@ -636,3 +638,216 @@ skew as 0.088 ns, within the 2.2 ns and 0.1 ns of section 14, and the APB
 flops' as 0.472 to 0.482 ns, within 0.5 ns and 0.05 ns (run 26). The spare
 taps and the buffers below them toggle on every edge although their gates
 are shut, and draw 0.96 mW (run 26).
+
+16. C0 speed grade
+==================
+
+C0 runs ``clk_core`` at 6.25 ns (160 MHz), so that the planner issues 20.0 M
+points/s at the same eight cycles a point and replans a 100,000-point
+sub-frame in 5.0 ms. Its function is exactly A1's, and it keeps B0's power
+design: its 24 clock gates, the spare gates and the clock tree scheme of
+section 15.5. Its RTL is B0's with one speed patch (``c0/speed.patch``),
+which ``make c0-rtl`` applies to a copy in ``build/c0/src``; the released A0
+sources, the A1 patches and B0's power patch stay as released, and the
+testbench, model and bench runs are B0's. It is judged by
+``signoff/sched_c0.toml``, with A0's limits but ``clk_core`` at 6.25 ns in
+``func`` with a setup uncertainty of 0.188 ns, and a power goal of 26.3 mW,
+B0's 23.0 mW at the same energy per cycle. Its constraints
+(``constraints/sched_func_c0.sdc``) are A0's with that clock, the bounds of
+one core period at 6.25 ns and the idle scan ports at a quarter of it. The
+APB clock, the shift mode, the port budgets in ns, the outline, pins, macro
+places and orientations, the grid and its feed points are A0's.
+
+16.1 Speed patch
+----------------
+
+B0 was timed at 6.25 ns before any RTL change (run 28): its routed layout
+fails 85 endpoints (worst -0.359 ns), and its RTL laid out at 6.25 ns with
+B0's flow and repair fails 7 (worst -0.085 ns) in two path classes only.
+Each change of the patch answers one of them, keeps every register and its
+cycle, and the loop keeps the schedule of section 6:
+
+- Age term into the scores (edge 4 to 5). The weighted age of the last
+  tile leaves the age capture flop, passes the weight table and the tile
+  select and enters the scorer's low-byte adder, which was an 11-level
+  ripple. It is now a parallel-prefix (Kogge-Stone) adder: the generate and
+  propagate bits are formed once, and each sum bit and the carry out lie
+  three prefix levels behind them. The scores stay at edge 5.
+- Compare stages (edge 5 to 6). Each 13-bit key compare of the all-pairs
+  select was an 11-cell ripple. It is now a two-level tree: the legal bit
+  and the score's top bits (12 to 8) and two groups of four below each give
+  "greater" and "equal" at once, and the groups are joined from the top.
+  The same module serves the choice of four at edge 8 in every addressing
+  unit.
+
+``make c0-proof`` proves the scorer and the select, at both sizes in use,
+equal to B0's with the checker of section 15 (both have the same registers),
+and checks that no other file differs from B0's; ``make c0-proof-fault``
+fails on a carry taken from the wrong prefix level. The rest of the plan
+needed no RTL change: repair closed the macro reads, the next-address
+stage, the path queue with ``path_ready``, ingest, the gate enables and the
+ports (run 28), so the queue's enables keep B0's logic and no output buffer
+is added.
+
+16.2 Budgets at 6.25 ns
+-----------------------
+
+A core cycle leaves 6.25 - 0.188 = 6.062 ns before the capturing edge. The
+budgets of the loop's stages at the slow corner with the 5% derates are
+given in the table below, with the worst slack of each class in C0's
+sign-off (run 29, ``make c0-timing-classes``).
+
+.. table:: C0 budgets at 6.25 ns
+
+   =====================================  ======================================  ===========================  ==========
+   Stage                                  Launch to capture                       Budget at the slow corner    C0 worst
+   =====================================  ======================================  ===========================  ==========
+   Macro read, banks and age              ``A_CLK``, 0.46 to 0.48 ns ahead, to    6.062 + advance, for 5.57    +0.712 ns
+                                          the capture flop                        read and 0.3 to 0.55 setup
+   Macro inputs and next address          Flops to ``A_ADDR``, enables and data   6.062 - advance - 0.3 to     +0.436 ns
+   (edge 8 = 0)                                                                   0.7 of setup
+   Age term into the scores (4 to 5)      Age capture flop to ``partials``        6.062 - flop setup           +0.076 ns
+   Compare stages (5 to 6, 7 to 8)        ``partials`` to ``best_key``            6.062 - flop setup           +0.071 ns
+   Path queue, ``path_ready`` and the     Port, 2.9 ns outside, to the queue's    6.062 - 2.9 - 0.33 advance   +0.216 ns
+   queue's read                           pins and enables; its read as above     - setup
+   Ingest                                 ``trk_valid``, 3.2 ns outside, to       6.062 - 3.2                  +0.527 ns
+                                          ``room``
+   ``trk_*`` and ``path_*`` ports         3.2 and 2.9 ns outside                  2.86 and 3.16 ns inside      +0.513 ns
+   Clock gate enables                     Enable flops to the gates               6.062 - gate setup           +1.649 ns
+   =====================================  ======================================  ===========================  ==========
+
+Hold holds at the fast corner with +0.071 ns, at a write data pin of the
+path queue macro. The worst setup path, +0.072 ns in the sign-off, is a
+compare of slice 1.
+
+16.3 Macros' clock advance
+--------------------------
+
+The macros set the clock. A read takes up to 5.30 ns from ``A_CLK`` at the
+slow corner, 5.57 ns with the derate, and a scan flop needs 0.3 to 0.55 ns of
+setup at a macro output's slew, so the read stage takes its margin from the
+advance of the macro's clock over the capture flop's. The banks' address
+pins need 0.3 to 0.7 ns of setup and take the next state from the far end
+of the planner, so the advance can't simply grow. Each macro's advance is a
+designed offset:
+
+- The eight banks and the age macro keep B0's lead of 0.5 ns over the
+  flops. With every capture flop at its pins (section 16.4), their reads
+  keep 0.71 to 0.79 ns and their inputs 0.63 to 0.85 ns (run 29), where B0's
+  RTL laid out at 6.25 ns read the age macro with 0.06 ns to spare through a
+  buffer (run 28).
+- The path queue macro is a register on a port path, since ``path_ready``
+  reaches its enables and address in the cycle in which it is high, and
+  the sign-off holds such a macro within 0.5 ns of the flops' mean. It has a
+  clock driver of its own with a lead of 0.35 ns, at most 0.45 ns ahead of
+  the flops' mean (DR-13). Its read keeps 0.51 ns and its inputs 0.67 ns
+  (run 29).
+
+The clock script (``SCHED_SRAM_OWN_DRIVERS`` and ``SCHED_SRAM_LEADS`` in
+``flow/config_c0.mk``) gives the age and queue macros a driver each, where
+A0 and B0 share one. The clock report (``make c0-clock-report``) lists each
+macro's arrival and advance on the flops' mean arrival:
+
+::
+
+   clock     macro                                         arrival  advance
+   clk_core  g_slice[0].u_slice.u_bank_a.u_macro             1.470    0.476
+   clk_core  g_slice[0].u_slice.u_bank_b.u_macro             1.470    0.476
+   clk_core  g_slice[1].u_slice.u_bank_a.u_macro             1.468    0.478
+   clk_core  g_slice[1].u_slice.u_bank_b.u_macro             1.468    0.478
+   clk_core  g_slice[2].u_slice.u_bank_a.u_macro             1.483    0.463
+   clk_core  g_slice[2].u_slice.u_bank_b.u_macro             1.483    0.463
+   clk_core  g_slice[3].u_slice.u_bank_a.u_macro             1.479    0.467
+   clk_core  g_slice[3].u_slice.u_bank_b.u_macro             1.479    0.467
+   clk_core  u_age.u_macro.u_macro                           1.466    0.480
+   clk_core  u_pathq.u_memory.u_macro                        1.620    0.326
+
+The advance is the flops' mean arrival (1.946 ns) less the macro's, at the
+slow corner without derates (run 29).
+
+16.4 Capture flops
+------------------
+
+Every flop that a macro's ``A_DOUT`` pin drives is moved to the pin after
+global placement, outside the pin halo, and legalized there, with nothing
+between the pin and the flop (``flow/capture.tcl``). The age data is then
+carried to the slices only after its capture (DR-14). The floorplan check
+holds each capture flop's D pin within 80 um of its macro pin (Manhattan
+distance), which adds about 12 fF, under 0.05 ns, to a read; a bank's 64
+flops stand in up to three rows outside the two-row pin halo and are pushed
+sideways by legalization. ``make c0-check-floorplan`` lists each macro's
+farthest capture flop:
+
+::
+
+   capture  g_slice[0].u_slice.u_bank_a.u_macro     64 flops, farthest   42.7 um
+   capture  g_slice[0].u_slice.u_bank_b.u_macro     64 flops, farthest   44.7 um
+   capture  g_slice[1].u_slice.u_bank_a.u_macro     64 flops, farthest   40.1 um
+   capture  g_slice[1].u_slice.u_bank_b.u_macro     64 flops, farthest   62.4 um
+   capture  g_slice[2].u_slice.u_bank_a.u_macro     64 flops, farthest   50.4 um
+   capture  g_slice[2].u_slice.u_bank_b.u_macro     64 flops, farthest   40.7 um
+   capture  g_slice[3].u_slice.u_bank_a.u_macro     64 flops, farthest   50.4 um
+   capture  g_slice[3].u_slice.u_bank_b.u_macro     64 flops, farthest   48.2 um
+   capture  u_age.u_macro.u_macro                     32 flops, farthest   39.4 um
+   capture  u_pathq.u_memory.u_macro                  32 flops, farthest   26.7 um
+
+16.5 Clock tree
+---------------
+
+C0's tree is B0's (section 15.5) with one addition. On C0's placement the
+copy registers of three slices and the planner's best registers lay in two
+groups about 700 um apart under one gate each, whose branches arrived 0.2
+to 0.3 ns after the others even when moved up their gate tap's tree; that
+set the chains' target 0.17 ns later and took the flops' insertion past 2.2
+ns (run 29). A gate whose registers spread over more than 600 um in groups
+more than 200 um apart is therefore split at the widest gap, and each part
+after the first gets a copy of the gate on the same clock, enable and test
+inputs (``SCHED_GATE_SPLIT_SPAN`` and ``SCHED_GATE_SPLIT_GAP``). On C0's placement 25 gates are split into 54 parts, with 29 copies
+(run 29).
+A copy is a layout change like a buffer: the RTL keeps one gate, the gate
+list of ``make c0-gates`` equals B0's, and the equivalence check folds
+every copy back onto its original before its proof (section 16.6).
+
+The APB tap stands at the ``clk_apb`` pin (``SCHED_APB_TAP_AT_PIN``), where
+A0 and B0 place it at the centroid of the APB registers. There, the wire
+from the pin to the tap was driven by the port's ``sg13g2_buf_2`` at 0.1 ns
+edges, and the APB spare flops behind their spare gate reached 0.504 ns; a
+16x tap reached 0.516 ns (run 29).
+
+The clock report (``make c0-clock-report``) gives the flops' insertion as
+1.903 to 1.989 ns and their skew as 0.085 ns, within the 2.2 ns and 0.1 ns
+of section 14, and the APB flops' as 0.362 to 0.378 ns with a skew of 0.016
+ns, within 0.5 ns and 0.05 ns (run 29). The clock tree cells, gates apart,
+take 21,127 um2, 0.6% over the 21,000 um2 of the target, because the copies
+bring their own gate buffers, leaves and balance chains; the miss is listed
+in ``tb/pending``. Unsplit, the flops reached 2.245 to 2.331 ns; split at a
+span of 400 um, the tree cells took 23,028 um2; split at gaps between
+register groups, the new parts came late or the trim stopped short of its
+window (run 29).
+
+16.6 Checks
+-----------
+
+- ``make c0-equiv``: ``scripts/c0/fold_gate_copies.py`` folds each gate copy
+  of the routed netlist onto its original, and refuses a copy that is not
+  the same cell with the original's enable, test input and clock through
+  buffers, inverter pairs and delay cells alone (``make c0-fold-fault``
+  moves one copy onto another enable). The checker then proves the folded
+  netlist equal to the C0 RTL. Unfolded, it can't pair a copy with the
+  RTL's one gate and gives no answer.
+- ``make c0-gates``: C0's gate list against A1 equals B0's.
+- ``make c0-xcheck``, ``c0-xcheck-netlist``, ``c0-scan-shift`` and
+  ``c0-power-sources``: as for B0.
+- ``make c0-first-timing`` and ``c0-timing-classes``: the path classes of
+  run 28, on B0 and on C0.
+
+16.7 Floorplan
+--------------
+
+The plan sizes the west strip from the ingest's share of the synthesized
+area, which C0's larger netlist moved by two sites, and with it the
+macros and one TopMetal1 strap. C0 keeps A0's strip of 52.32 um
+(``SCHED_WEST_STRIP``), so that the macros and the grid stay at A0's
+places. C0's utilization in that outline is its own figure, 57.14% with spares at its floorplan (run 29); the
+floorplan check refuses a core fuller than 60%, two points below the
+placer's density of 62%.

@@ -349,3 +349,48 @@ is outside the proof and is covered by the scan shift check alone. The trial
 ECO's proof adds an output ``spare_probe`` to both designs, because the
 equivalence checker drops a register that no output shows, and without it a
 flop loaded from the wrong bit passed.
+
+9. C0
+=====
+
+C0 runs the locked bench of A1 unchanged, with A1's twelve runs, on its RTL
+and on both of its netlists in the sign-off (run 29). The bench takes no new
+test while it is locked. Its mutant draws catch 27 of 30 and 19 of 20. The
+survivors are A0's two and A1's one, as in B0, and one of the speed patch:
+a stuck carry across the nibbles of one scorer's prefix adder, which no
+locked run shows at a port (``tb/pending``). ``make c0-proof`` proves that
+scorer equal to B0's, so the function is proved where the bench misses it.
+
+Beyond the bench, the checks of C0 are given in the table below, each with
+the planted case on which it was seen to fail.
+
+.. table:: C0 checks
+
+   =============================  ===============================================  ===============================
+   Check                          What it shows                                    Failing case
+   =============================  ===============================================  ===============================
+   ``make c0-proof``              The scorer and the select at 8 and 4 entries     A carry of the prefix adder
+                                  equal B0's, and no other file differs            taken from the wrong level
+   ``make c0-gates``              C0's gate list against A1 equals B0's            None of its own; the list
+                                                                                   script fails on B0's case
+   ``make c0-equiv``              The routed C0 netlist, with its gate copies      A copy moved onto another
+                                  folded onto their originals, equals the C0       enable, which the fold refuses
+                                  RTL                                              (``make c0-fold-fault``)
+   ``make c0-check-floorplan``    A0's outline, pins, macros and grid, B0's spare  A capture flop moved 200 um
+                                  gates, C0's utilization, and every capture       off its pin
+                                  flop within 80 um of its macro pin
+   ``make c0-first-timing``,      B0 at 6.25 ns and C0 by path class, with each    Not applicable: a listing
+   ``make c0-timing-classes``     macro's worst read and input
+   ``make c0-scan-shift``,        Chains, resets and feed points, as for B0        Through A0's cases
+   ``c0-xcheck``,
+   ``c0-xcheck-netlist``,
+   ``c0-power-sources``
+   =============================  ===============================================  ===============================
+
+The proofs of the speed patch are combinational: the patch keeps every
+register, so each changed module is proved alone, and no sequential proof
+is needed. The fold of the gate copies is a structural check; it accepts a
+copy only where its enable, test input and clock come from the original's
+nets through buffers, inverter pairs and delay cells, and the equivalence
+checker then proves the folded netlist.
+
