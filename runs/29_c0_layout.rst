@@ -2,9 +2,9 @@
 .. 29_c0_layout.rst : C0 from RTL to GDS and its sign-off
 .. ====================================================================
 
-==========================================
+===========================================
 Run 29: C0 from RTL to GDS and its sign-off
-==========================================
+===========================================
 
 The speed patch of run 28 was applied to B0's RTL (``make c0-rtl``) and
 proved equal to B0's, module by module (``make c0-proof``)::

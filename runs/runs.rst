@@ -46,6 +46,7 @@ area without macros. A dot means that the stage was not reached.
    27   Release 1.3 of A0, A1 and B0     release sign-off      +0.519    0.0         +0.062    0         0      698,363
    28   B0 at 6.25 ns, by path class     timing, B0 routed     -0.359    -8.976      +0.067    .         .      .
    29   C0 from RTL to GDS               GDS, sign-off         +0.072    0.0         +0.071    0         0      728,327
+   30   Release 1.4, A0, A1, B0 and C0   release sign-off      +0.072    0.0         +0.071    0         0      728,327
    ===  ===============================  ====================  ========  ==========  ========  ========  =====  ==========
 
 Runs 8 and 9 give the sign-off's slack check alone, and their DRC count is
@@ -66,4 +67,5 @@ those of B0, whose layout it repeats. Run 26's are the sign-off's of B0 with the
 bridge without gates, whose record check failed only on the figures that
 run 25 had recorded, and run 27's those of B0, whose layout it repeats. Run 28's slacks are those of
 B0's released layout at 6.25 ns on its sign-off's parasitics, before any
-RTL change. Run 29's are the sign-off's of C0 at 6.25 ns.
+RTL change. Run 29's are the sign-off's of C0 at 6.25 ns, and run 30's
+those of C0, whose layout it repeats; A0, A1 and B0 repeat run 27.
