@@ -15,6 +15,14 @@ set delay_cell sg13g2_buf_2
 set delay_time 0.1
 set trim_cell  sg13g2_buf_4
 
+# SCHED_DELAY_CELL names another stage cell for the chains. On C0's tree
+# a 1x buffer in a chain gave its branch the arrival of a 2x one, 6 ps
+# apart on average over the 125 chains (runs/31_c0_tree_area.rst), on
+# 7.26 um2 against 9.07.
+if { [info exists ::env(SCHED_DELAY_CELL)] } {
+  set delay_cell $::env(SCHED_DELAY_CELL)
+}
+
 proc microns { value } {
   return [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }]
 }
@@ -529,6 +537,49 @@ proc trim_targets { roots } {
   return $targets
 }
 
+# Buffers and inverters below a root whose output drives no pin, and up
+# the tree the drivers that this leaves without loads. The trim removes
+# the leaves that this script built once their loads move; on C0's tree
+# chain buffers and a leaf of the tree builder were left driving nothing
+# (runs/31_c0_tree_area.rst). Each is a load on its driver, which the
+# trim measures, so the sweep runs ahead of each round's measure. The
+# removed instances and nets are returned, and those already in the
+# given list are not touched.
+proc remove_unloaded { root skip } {
+  set block [ord::get_db_block]
+  set removed {}
+  set skipped [dict create]
+  foreach object $skip {
+    dict set skipped $object 1
+  }
+  set pending [lmap inst [lindex [clock_network $root] 1] { $inst getName }]
+  while { [llength $pending] > 0 } {
+    set inst [$block findInst [lindex $pending 0]]
+    set pending [lrange $pending 1 end]
+    if { $inst == "NULL" || [dict exists $skipped $inst] || [$inst findITerm GCLK] != "NULL"
+         || [$inst findITerm A] == "NULL" } {
+      continue
+    }
+    set net [[clock_output $inst] getNet]
+    if { $net != "NULL" && [input_loads $net] > 0 } {
+      continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    puts "Removed without loads: [$inst getName] ([[$inst getMaster] getName])"
+    lappend removed $inst
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    if { $net != "NULL" } {
+      lappend removed $net
+      odb::dbNet_destroy $net
+    }
+    if { $input_net != "NULL" && [$input_net getFirstOutput] != "NULL" } {
+      lappend pending [[[$input_net getFirstOutput] getInst] getName]
+    }
+  }
+  return $removed
+}
+
 # After the balance the registers of one clock lie mostly within a
 # narrow window, and the rest sit under a few leaves of wide or
 # scattered trees. In each round the window of the given width that
@@ -559,6 +610,13 @@ proc trim_window { label roots cells gates sinks guards width aim rounds reach }
   set removed [dict create]
 
   for { set round 1 } { $round <= $rounds } { incr round } {
+    if { [info exists ::env(SCHED_REMOVE_UNLOADED)] && $::env(SCHED_REMOVE_UNLOADED) == 1 } {
+      foreach root $roots {
+        foreach object [remove_unloaded $root [dict keys $removed]] {
+          dict set removed $object 1
+        }
+      }
+    }
     estimate_parasitics -placement
     set times [sink_times $sinks]
     set low [window_start $times $width]
@@ -1720,6 +1778,13 @@ if { $own_trees && [info exists ::env(SCHED_TRIM_WINDOW)] } {
   }
   trim_window core [list $clock_root] $core_cells $spare_gates $core_flops $core_macros \
     $::env(SCHED_TRIM_WINDOW) $::env(SCHED_TRIM_SLEW) $::env(SCHED_TRIM_ROUNDS) $::env(SCHED_TRIM_REACH)
+}
+
+# With SCHED_REMOVE_UNLOADED the trim's last sweep runs once more here,
+# for a tree that the trim left at its last round.
+if { [info exists ::env(SCHED_REMOVE_UNLOADED)] && $::env(SCHED_REMOVE_UNLOADED) == 1 } {
+  set unloaded_removed [lsearch -all -inline -glob [remove_unloaded $clock_root {}] *dbInst*]
+  puts "Core clock cells removed without loads after the trim: [llength $unloaded_removed]"
 }
 
 # The core trees stand by now, so the stage's own call builds only the

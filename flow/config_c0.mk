@@ -68,3 +68,9 @@ export SCHED_GATE_SPLIT_SPAN       = 600
 # the port's wire; a 16x tap there took them to 0.516 ns
 # (runs/29_c0_layout.rst).
 export SCHED_APB_TAP_AT_PIN        = 1
+
+# The chains take 1x buffers as their stage cell, and the tree's
+# buffers and inverters left driving nothing are removed, which takes
+# the clock tree cells under 21,000 um2 (runs/31_c0_tree_area.rst).
+export SCHED_DELAY_CELL            = sg13g2_buf_1
+export SCHED_REMOVE_UNLOADED       = 1
