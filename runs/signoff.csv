@@ -42,16 +42,16 @@ sched_b0,synth_cells,33776
 sched_b0,timed_endpoints,29512
 sched_b0,wire_length_um,2.71076e+06
 sched_c0,bench_cycles_per_point,8
-sched_c0,cell_area_um2,728327
+sched_c0,cell_area_um2,729541
 sched_c0,core_area_um2,2.16873e+06
 sched_c0,die_area_um2,2.2333e+06
 sched_c0,excepted_endpoints,12828
 sched_c0,exceptions,25
-sched_c0,hold_slack_ns,0.070978
+sched_c0,hold_slack_ns,0.082712
 sched_c0,max_delays_ns,13.392
 sched_c0,period_ns,6.25
-sched_c0,power_mw,23.1499
-sched_c0,setup_slack_ns,0.072155
+sched_c0,power_mw,22.9828
+sched_c0,setup_slack_ns,0.238917
 sched_c0,synth_cells,36399
 sched_c0,timed_endpoints,29577
-sched_c0,wire_length_um,2.83202e+06
+sched_c0,wire_length_um,2.8156e+06
