@@ -229,9 +229,9 @@ and the buffers below them, which clock nothing but shut spare gates, draw
    Clock network                         42,354     24,556     9.716     6.157
    ====================================  =========  =========  ========  ========
 
-C0 draws 23.150 mW at the same workload at 6.25 ns, against its goal of 26.3
-mW (run 29, ``make c0-power-compare``). B0's 19.676 mW at the same energy per
-cycle would be 22.48 mW at 6.25 ns; C0 takes 0.67 mW more, mostly in the
+C0 draws 22.983 mW at the same workload at 6.25 ns, against its goal of 26.3
+mW (run 31, ``make c0-power-compare``). B0's 19.676 mW at the same energy per
+cycle would be 22.48 mW at 6.25 ns; C0 takes 0.50 mW more, mostly in the
 clock tree of its 29 gate copies and in the speed patch's logic. Its power
 by class is given in the table below, beside B0's.
 
@@ -241,35 +241,36 @@ by class is given in the table below, beside B0's.
    Class                            B0 (mW)   C0 (mW)   Change
    ===============================  ========  ========  ========
    SRAM macros (10)                 6.955     7.918     +0.963
-   Flops, clock pins                4.432     5.036     +0.605
+   Flops, clock pins                4.432     5.037     +0.605
    Flops, data side                 0.995     1.192     +0.197
-   Clock tree cells                 5.713     7.078     +1.365
-   Clock gates (169, C0 198)        0.444     0.624     +0.180
-   Data buffers and delay cells     0.342     0.421     +0.079
-   Logic, inverters and ties        0.796     0.880     +0.085
-   Total                            19.676    23.150    +3.474
+   Clock tree cells                 5.713     6.865     +1.152
+   Clock gates (169, C0 198)        0.444     0.623     +0.179
+   Data buffers and delay cells     0.342     0.434     +0.092
+   Logic, inverters and ties        0.796     0.913     +0.117
+   Total                            19.676    22.983    +3.307
    ===============================  ========  ========  ========
 
 C0's clock network by level is given in the table below, beside B0's. The
-gate copies add 29 gates, 29 gate buffers and their leaves, and 33 more
-balance chains; the tree builder's gate tap trees take 50 more cells.
+gate copies add 29 gates, 29 gate buffers and their leaves, and more
+balance chains, whose stages are 1x buffers in C0; the tree builder's gate
+tap trees take 47 more cells.
 
 .. table:: Clock network by level, B0 and C0
 
    ====================================  =========  =========  ========  ========
    Level                                 um2 B0     um2 C0     B0 mW     C0 mW
    ====================================  =========  =========  ========  ========
-   Trunk, rows, taps, SRAM drivers       1,689      1,645      1.775     2.058
-   Gate buffers                          1,568      1,961      0.194     0.247
-   Balance chains                        2,640      2,916      1.125     1.400
-   Script's trees, buffers and trims     1,361      1,217      0.677     0.744
-   Script's trees, upper inverters       2,919      3,277      0.606     0.745
-   Script's trees, leaf inverters        8,357      8,807      0.993     1.142
-   Tree builder, upper levels            298        512        0.183     0.403
-   Tree builder, leaf cells              512        791        0.159     0.341
-   Clock gates                           2,159      3,054      0.238     0.389
+   Trunk, rows, taps, SRAM drivers       1,689      1,645      1.775     2.032
+   Gate buffers                          1,568      1,960      0.194     0.245
+   Balance chains                        2,640      2,718      1.125     1.260
+   Script's trees, buffers and trims     1,361      1,188      0.677     0.732
+   Script's trees, upper inverters       2,919      3,282      0.606     0.735
+   Script's trees, leaf inverters        8,357      8,784      0.993     1.139
+   Tree builder, upper levels            298        494        0.183     0.390
+   Tree builder, leaf cells              512        769        0.159     0.333
+   Clock gates                           2,159      3,054      0.238     0.388
    Spare clock gates                     3,054      3,054      0.206     0.235
-   Clock network                         24,556     27,234     6.157     7.702
+   Clock network                         24,556     26,947     6.157     7.488
    ====================================  =========  =========  ========  ========
 
 5. Routing
@@ -345,7 +346,7 @@ grid and feed points are A0's, which the floorplan check holds against A0's
 DEF. Its port budgets in ns are A0's, so the inside of a port path is 0.9
 ns shorter than at 140 MHz. Its macros are clocked ahead of its flops on
 purpose: the banks and the age macro by 0.46 to 0.48 ns and the path queue
-macro by 0.326 ns, from its own driver (run 29, ``make c0-clock-report``).
+macro by 0.336 ns, from its own driver (run 31, ``make c0-clock-report``).
 The differences seen by the chip are given in the table below.
 
 .. table:: B0 and C0 to the chip
@@ -356,18 +357,18 @@ The differences seen by the chip are given in the table below.
    ``clk_core``                        140 MHz, 7.142 ns   160 MHz, 6.25 ns
    Points a second                     17.5 M              20.0 M
    Function at the ports               A1's                A1's
-   Power, workload, typical corner     19.7 mW             23.1 mW
-   Static drop inside the block        1.60%               2.17%
-   Flops' insertion, slow, no derate   1.870 to 1.957 ns   1.903 to 1.989 ns
+   Power, workload, typical corner     19.7 mW             23.0 mW
+   Static drop inside the block        1.60%               1.91%
+   Flops' insertion, slow, no derate   1.870 to 1.957 ns   1.900 to 1.991 ns
    APB flops' insertion, likewise      0.472 to 0.482 ns   0.362 to 0.378 ns
-   Mean clock arrival, slow, core      1.733 ns            1.790 ns
+   Mean clock arrival, slow, core      1.733 ns            1.780 ns
    Mean clock arrival, slow, APB       0.452 ns            0.364 ns
    Macros' advance on the flops        0.44 to 0.49 ns     0.46 to 0.48 ns,
-                                                           queue 0.326 ns
+                                                           queue 0.336 ns
    ==================================  ==================  ==================
 
 The mean arrivals are the sign-off's, with derates, and the insertion is the
-clock report's (runs 26 and 29). C0's ``clk_apb`` period and scan shift are
+clock report's (runs 26 and 31). C0's ``clk_apb`` period and scan shift are
 A0's; its APB tap stands at the ``clk_apb`` pin, which brings the APB clock
 0.09 ns earlier than B0's.
 

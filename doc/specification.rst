@@ -695,30 +695,32 @@ is added.
 A core cycle leaves 6.25 - 0.188 = 6.062 ns before the capturing edge. The
 budgets of the loop's stages at the slow corner with the 5% derates are
 given in the table below, with the worst slack of each class in C0's
-sign-off (run 29, ``make c0-timing-classes``).
+sign-off (run 31, ``make c0-timing-classes``).
 
 .. table:: C0 budgets at 6.25 ns
 
    =====================================  ======================================  ===========================  ==========
    Stage                                  Launch to capture                       Budget at the slow corner    C0 worst
    =====================================  ======================================  ===========================  ==========
-   Macro read, banks and age              ``A_CLK``, 0.46 to 0.48 ns ahead, to    6.062 + advance, for 5.57    +0.712 ns
+   Macro read, banks and age              ``A_CLK``, 0.46 to 0.48 ns ahead, to    6.062 + advance, for 5.57    +0.708 ns
                                           the capture flop                        read and 0.3 to 0.55 setup
-   Macro inputs and next address          Flops to ``A_ADDR``, enables and data   6.062 - advance - 0.3 to     +0.436 ns
+   Macro inputs and next address          Flops to ``A_ADDR``, enables and data   6.062 - advance - 0.3 to     +0.531 ns
    (edge 8 = 0)                                                                   0.7 of setup
-   Age term into the scores (4 to 5)      Age capture flop to ``partials``        6.062 - flop setup           +0.076 ns
-   Compare stages (5 to 6, 7 to 8)        ``partials`` to ``best_key``            6.062 - flop setup           +0.071 ns
-   Path queue, ``path_ready`` and the     Port, 2.9 ns outside, to the queue's    6.062 - 2.9 - 0.33 advance   +0.216 ns
+   Age term into the scores (4 to 5)      Age capture flop to ``partials``        6.062 - flop setup           +0.238 ns
+   Compare stages (5 to 6, 7 to 8)        ``partials`` to ``best_key``            6.062 - flop setup           +0.265 ns
+   Path queue, ``path_ready`` and the     Port, 2.9 ns outside, to the queue's    6.062 - 2.9 - 0.33 advance   +0.436 ns
    queue's read                           pins and enables; its read as above     - setup
-   Ingest                                 ``trk_valid``, 3.2 ns outside, to       6.062 - 3.2                  +0.527 ns
+   Ingest                                 ``trk_valid``, 3.2 ns outside, to       6.062 - 3.2                  +0.457 ns
                                           ``room``
-   ``trk_*`` and ``path_*`` ports         3.2 and 2.9 ns outside                  2.86 and 3.16 ns inside      +0.513 ns
-   Clock gate enables                     Enable flops to the gates               6.062 - gate setup           +1.649 ns
+   ``trk_*`` and ``path_*`` ports         3.2 and 2.9 ns outside                  2.86 and 3.16 ns inside      +0.601 ns
+   Clock gate enables                     Enable flops to the gates               6.062 - gate setup           +1.640 ns
    =====================================  ======================================  ===========================  ==========
 
-Hold holds at the fast corner with +0.071 ns, at a write data pin of the
-path queue macro. The worst setup path, +0.072 ns in the sign-off, is a
-compare of slice 1.
+Hold holds at the fast corner with +0.083 ns, at a scan data pin of a
+planner flop. The worst setup path, +0.239 ns in the sign-off, is the age
+term into a score of slice 3 (run 31). In run 29, with the tree of section
+16.5 before its last change, the sign-off gave +0.072 ns at a compare of
+slice 1 and +0.071 ns of hold.
 
 16.3 Macros' clock advance
 --------------------------
@@ -733,15 +735,15 @@ designed offset:
 
 - The eight banks and the age macro keep B0's lead of 0.5 ns over the
   flops. With every capture flop at its pins (section 16.4), their reads
-  keep 0.71 to 0.79 ns and their inputs 0.63 to 0.85 ns (run 29), where B0's
+  keep 0.71 to 0.78 ns and their inputs 0.53 to 0.83 ns (run 31), where B0's
   RTL laid out at 6.25 ns read the age macro with 0.06 ns to spare through a
   buffer (run 28).
 - The path queue macro is a register on a port path, since ``path_ready``
   reaches its enables and address in the cycle in which it is high, and
   the sign-off holds such a macro within 0.5 ns of the flops' mean. It has a
   clock driver of its own with a lead of 0.35 ns, at most 0.45 ns ahead of
-  the flops' mean (DR-13). Its read keeps 0.51 ns and its inputs 0.67 ns
-  (run 29).
+  the flops' mean (DR-13). Its read keeps 0.54 ns and its inputs 0.76 ns
+  (run 31).
 
 The clock script (``SCHED_SRAM_OWN_DRIVERS`` and ``SCHED_SRAM_LEADS`` in
 ``flow/config_c0.mk``) gives the age and queue macros a driver each, where
@@ -751,19 +753,19 @@ macro's arrival and advance on the flops' mean arrival:
 ::
 
    clock     macro                                         arrival  advance
-   clk_core  g_slice[0].u_slice.u_bank_a.u_macro             1.470    0.476
-   clk_core  g_slice[0].u_slice.u_bank_b.u_macro             1.470    0.476
-   clk_core  g_slice[1].u_slice.u_bank_a.u_macro             1.468    0.478
-   clk_core  g_slice[1].u_slice.u_bank_b.u_macro             1.468    0.478
-   clk_core  g_slice[2].u_slice.u_bank_a.u_macro             1.483    0.463
-   clk_core  g_slice[2].u_slice.u_bank_b.u_macro             1.483    0.463
-   clk_core  g_slice[3].u_slice.u_bank_a.u_macro             1.479    0.467
-   clk_core  g_slice[3].u_slice.u_bank_b.u_macro             1.479    0.467
-   clk_core  u_age.u_macro.u_macro                           1.466    0.480
-   clk_core  u_pathq.u_memory.u_macro                        1.620    0.326
+   clk_core  g_slice[0].u_slice.u_bank_a.u_macro             1.464    0.478
+   clk_core  g_slice[0].u_slice.u_bank_b.u_macro             1.464    0.478
+   clk_core  g_slice[1].u_slice.u_bank_a.u_macro             1.459    0.484
+   clk_core  g_slice[1].u_slice.u_bank_b.u_macro             1.459    0.484
+   clk_core  g_slice[2].u_slice.u_bank_a.u_macro             1.481    0.461
+   clk_core  g_slice[2].u_slice.u_bank_b.u_macro             1.481    0.461
+   clk_core  g_slice[3].u_slice.u_bank_a.u_macro             1.462    0.481
+   clk_core  g_slice[3].u_slice.u_bank_b.u_macro             1.462    0.480
+   clk_core  u_age.u_macro.u_macro                           1.465    0.477
+   clk_core  u_pathq.u_memory.u_macro                        1.607    0.336
 
-The advance is the flops' mean arrival (1.946 ns) less the macro's, at the
-slow corner without derates (run 29).
+The advance is the flops' mean arrival (1.943 ns) less the macro's, at the
+slow corner without derates (run 31).
 
 16.4 Capture flops
 ------------------
@@ -794,7 +796,7 @@ farthest capture flop:
 16.5 Clock tree
 ---------------
 
-C0's tree is B0's (section 15.5) with one addition. On C0's placement the
+C0's tree is B0's (section 15.5) with the additions below. On C0's placement the
 copy registers of three slices and the planner's best registers lay in two
 groups about 700 um apart under one gate each, whose branches arrived 0.2
 to 0.3 ns after the others even when moved up their gate tap's tree; that
@@ -814,16 +816,30 @@ from the pin to the tap was driven by the port's ``sg13g2_buf_2`` at 0.1 ns
 edges, and the APB spare flops behind their spare gate reached 0.504 ns; a
 16x tap reached 0.516 ns (run 29).
 
+The copies bring their own gate buffers, leaves and balance chains, which
+took the clock tree cells, gates apart, to 21,127 um2 (run 29). Two more
+settings take them under the 21,000 um2 of the target (run 31):
+
+- The balance chains take ``sg13g2_buf_1`` as their stage cell
+  (``SCHED_DELAY_CELL``), where A0 and B0 take ``sg13g2_buf_2``. On C0's
+  tree a 1x stage moved its branch's arrival by 6 ps on average, within
+  the trim's window.
+- Ahead of each trim round, and once after the trim, the script removes
+  the clock buffers and inverters below the core root that drive no pin,
+  and the drivers up the tree that this leaves without loads
+  (``SCHED_REMOVE_UNLOADED``). The trim moves loads off chain stages and
+  off the tree builder's leaves, which it does not remove itself; removed
+  only after the last round, such a cell had shifted a branch out of the
+  window (skew 0.110 ns).
+
 The clock report (``make c0-clock-report``) gives the flops' insertion as
-1.903 to 1.989 ns and their skew as 0.085 ns, within the 2.2 ns and 0.1 ns
+1.900 to 1.991 ns and their skew as 0.091 ns, within the 2.2 ns and 0.1 ns
 of section 14, and the APB flops' as 0.362 to 0.378 ns with a skew of 0.016
-ns, within 0.5 ns and 0.05 ns (run 29). The clock tree cells, gates apart,
-take 21,127 um2, 0.6% over the 21,000 um2 of the target, because the copies
-bring their own gate buffers, leaves and balance chains; the miss is listed
-in ``tb/pending``. Unsplit, the flops reached 2.245 to 2.331 ns; split at a
-span of 400 um, the tree cells took 23,028 um2; split at gaps between
-register groups, the new parts came late or the trim stopped short of its
-window (run 29).
+ns, within 0.5 ns and 0.05 ns (run 31). The clock tree cells, gates apart,
+take 20,840 um2 in 1,612 cells (power breakdown, run 31). Unsplit, the
+flops reached 2.245 to 2.331 ns; split at a span of 400 um, the tree cells
+took 23,028 um2; split at gaps between register groups, the new parts came
+late or the trim stopped short of its window (run 29).
 
 16.6 Checks
 -----------

@@ -354,11 +354,11 @@ flop loaded from the wrong bit passed.
 =====
 
 C0 runs the locked bench of A1 unchanged, with A1's twelve runs, on its RTL
-and on both of its netlists in the sign-off (run 29). The bench takes no new
-test while it is locked. Its mutant draws catch 27 of 30 and 19 of 20. The
-survivors are A0's two and A1's one, as in B0, and one of the speed patch:
-a stuck carry across the nibbles of one scorer's prefix adder, which no
-locked run shows at a port (``tb/pending``). ``make c0-proof`` proves that
+and on both of its netlists in the sign-off (runs 29 and 31). The bench
+takes no new test while it is locked. Its mutant draws catch 27 of 30 and
+19 of 20. The survivors are A0's two and A1's one, as in B0, and one of the
+speed patch: a stuck carry across the nibbles of one scorer's prefix adder,
+which no locked run shows at a port (``tb/pending``). ``make c0-proof`` proves that
 scorer equal to B0's, so the function is proved where the bench misses it.
 
 Beyond the bench, the checks of C0 are given in the table below, each with
