@@ -47,6 +47,8 @@ area without macros. A dot means that the stage was not reached.
    28   B0 at 6.25 ns, by path class     timing, B0 routed     -0.359    -8.976      +0.067    .         .      .
    29   C0 from RTL to GDS               GDS, sign-off         +0.072    0.0         +0.071    0         0      728,327
    30   Release 1.4, A0, A1, B0 and C0   release sign-off      +0.072    0.0         +0.071    0         0      728,327
+   31   C0 tree cells within target      GDS, sign-off         +0.239    0.0         +0.083    0         0      729,541
+   32   Release 1.5, A0, A1, B0 and C0   release sign-off      +0.239    0.0         +0.083    0         0      729,541
    ===  ===============================  ====================  ========  ==========  ========  ========  =====  ==========
 
 Runs 8 and 9 give the sign-off's slack check alone, and their DRC count is
@@ -68,4 +70,8 @@ bridge without gates, whose record check failed only on the figures that
 run 25 had recorded, and run 27's those of B0, whose layout it repeats. Run 28's slacks are those of
 B0's released layout at 6.25 ns on its sign-off's parasitics, before any
 RTL change. Run 29's are the sign-off's of C0 at 6.25 ns, and run 30's
-those of C0, whose layout it repeats; A0, A1 and B0 repeat run 27.
+those of C0, whose layout it repeats; A0, A1 and B0 repeat run 27. Run 31's
+are the sign-off's of C0 with 1x chain stages and no unloaded tree cells,
+whose record check failed only on the setup slack that run 30 had recorded,
+and run 32's those of C0, whose layout it repeats; A0, A1 and B0 repeat
+run 27.
