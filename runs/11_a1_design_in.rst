@@ -70,7 +70,7 @@ The ECO stage (``eco/eco_stage.tcl``) reads the routed database, runs the edit
 scripts, destroys the wires of the touched nets inside an incremental global
 route, and routes them again with the router's metal-only antenna cure. On
 run 5's database the three variants routed in 2 to 4 s with no violation and
-no antenna, eqcheck proved each netlist equal to its patched RTL (clamp
+no antenna, the equivalence checker proved each netlist equal to its patched RTL (clamp
 alone, underrun alone, both), and the scan shift passed through all twelve
 chains. One fault came up on the way: the first underrun script tied both
 spare flops' resets to the ``INT_STATUS`` reset branch, which then drove 9

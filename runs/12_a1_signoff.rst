@@ -40,9 +40,9 @@ run 10), built A1, ran the project's own checks and both whole sign-offs::
 
 ``runs/signoff.csv`` holds the figures of both configurations from this run.
 The project's checks in the same run passed: the ECO stage of each variant
-(0 router and antenna violations), eqcheck of the clamp, the underrun flag
-and both against their patched RTL (EQUIVALENT, exit 0), and its miswired
-case (NOT-EQUIVALENT, exit 1), the scan shift through all twelve chains of
+(0 router and antenna violations), the equivalence checker on the clamp, the underrun flag
+and both against their patched RTL (proved equal, exit 0), and its miswired
+case (not equal, exit 1), the scan shift through all twelve chains of
 A1, the four-state reset check on the A1 netlist, the layer XOR of A0 and
 A1 (``XOR PASS: 10 layers, no difference``), the views of both revisions
 with their three checks, and every fault case.

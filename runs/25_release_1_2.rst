@@ -46,7 +46,7 @@ project check passed and every failing case failed, the B0 ones included::
    GATES PASS: 26 new gates over 624 flops, each on one enable of its flops
    B0 PROOF PASS: every changed unit equals A1 with its gates as load enables and scan_en at 0
    the floorplan check caught the spare gate enable tied low
-   spare_probe among 70 outputs and 2850 compare points: EQUIVALENT in 5.5 s
+   spare_probe among 70 outputs and 2850 compare points: proved equal in 5.5 s
    VIEWS PASS: 12 rows within 2% or 20 ps of the sign-off   (A0, A1 and B0 each)
    POWER PASS: A0 and B0 side by side
 

@@ -47,7 +47,7 @@ included::
    GATES PASS: 24 new gates over 547 flops, each on one enable of its flops
    B0 PROOF PASS: every changed unit equals A1 with its gates as load enables and scan_en at 0
    the floorplan check caught the spare gate enable tied low
-   spare_probe among 70 outputs and 2844 compare points: EQUIVALENT in 4.6 s
+   spare_probe among 70 outputs and 2844 compare points: proved equal in 4.6 s
    VIEWS PASS: 12 rows within 2% or 20 ps of the sign-off   (A0, A1 and B0)
    POWER PASS: A0 and B0 side by side
 

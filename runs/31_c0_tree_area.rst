@@ -158,7 +158,7 @@ Each passed, and each failing case failed::
    SCAN PASS                                                        (make c0-scan-shift)
    C0 feed points equal the committed ones                          (make c0-power-sources)
    FOLD PASS: 29 gate copies folded onto 25 originals, each with the original's enable, test input and clock
-   Verdict: EQUIVALENT (exit 0)                                     (make c0-equiv)
+   netlist proved equal (exit 0)                                   (make c0-equiv)
    the fold refused the copy on another enable                      (make c0-fold-fault)
    the floorplan check caught the capture flop off its pin          (make c0-check-floorplan-fault)
    VIEWS PASS: 12 rows within 2% or 20 ps of the sign-off           (make views-compare-c0)

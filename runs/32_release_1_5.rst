@@ -50,7 +50,7 @@ included::
    C0 keeps every B0 gate, with its enable and flops
    the floorplan check caught the capture flop off its pin
    FOLD PASS: 29 gate copies folded onto 25 originals, each with the original's enable, test input and clock
-   Verdict: EQUIVALENT (exit 0)                         (c0-equiv, and A1's and B0's proofs)
+   netlist proved equal (exit 0)                       (c0-equiv, and A1's and B0's proofs)
    the fold refused the copy on another enable
    the release comparison caught the changed wire
    VIEWS PASS: 12 rows within 2% or 20 ps of the sign-off   (A0, A1, B0 and C0)
