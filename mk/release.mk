@@ -1,32 +1,36 @@
 # ====================================================================
-# release.mk : A0, A1 and B0 layouts against release 1.3
+# release.mk : released layouts against their checksums
 # ====================================================================
 
 .PHONY: release-sums release-defs release-defs-fault
 
-RELEASE_SUMS   := runs/release_1_3.md5
+RELEASE_SUMS   := runs/release_1_5.md5
+RELEASE_COMMIT ?= $(shell git rev-parse --short HEAD)
 RELEASE_DEF_A0 ?= $(FINAL_DIR)/$(DESIGN).def
 RELEASE_DEF_A1 ?= build/a1/final/$(DESIGN).def
 RELEASE_DEF_B0 ?= $(B0_BUILD)/final/$(DESIGN).def
+RELEASE_DEF_C0 ?= $(C0_BUILD)/final/$(DESIGN).def
 RELEASE_DIR    := $(CHECKS_DIR)/release
 
-# The checksums of release 1.3 are those that run 27 recorded; those of
-# release 1.0.1 stay in runs/release_1_0_1.md5, from make release-sums
-# at that release. RELEASE_SUMS may name a new file to write.
+# Release 1.5's checksums come from its build. Those of releases 1.0.1
+# and 1.3 stay in runs/release_1_0_1.md5 and runs/release_1_3.md5, and
+# A0, A1 and B0 are unchanged since 1.3. RELEASE_SUMS may name a new
+# file to write, and RELEASE_COMMIT the commit that built the DEFs.
 release-sums:
-	test -s $(RELEASE_DEF_A0) && test -s $(RELEASE_DEF_A1) && test -s $(RELEASE_DEF_B0)
+	test -s $(RELEASE_DEF_A0) && test -s $(RELEASE_DEF_A1) && test -s $(RELEASE_DEF_B0) && test -s $(RELEASE_DEF_C0)
 	{ echo '# Final DEF checksums written by make release-sums'; \
-	  echo '# from a build of commit $(shell git rev-parse --short HEAD)'; \
+	  echo '# from a build of commit $(RELEASE_COMMIT)'; \
 	  echo "A0 $$(md5sum < $(RELEASE_DEF_A0) | cut -d' ' -f1)"; \
 	  echo "A1 $$(md5sum < $(RELEASE_DEF_A1) | cut -d' ' -f1)"; \
-	  echo "B0 $$(md5sum < $(RELEASE_DEF_B0) | cut -d' ' -f1)"; } > $(RELEASE_SUMS)
+	  echo "B0 $$(md5sum < $(RELEASE_DEF_B0) | cut -d' ' -f1)"; \
+	  echo "C0 $$(md5sum < $(RELEASE_DEF_C0) | cut -d' ' -f1)"; } > $(RELEASE_SUMS)
 	cat $(RELEASE_SUMS)
 
 # Every released layout must equal the release byte for byte.
 release-defs:
 	status=0; \
-	for revision in A0 A1 B0; do \
-	    case $$revision in A0) file=$(RELEASE_DEF_A0);; A1) file=$(RELEASE_DEF_A1);; B0) file=$(RELEASE_DEF_B0);; esac; \
+	for revision in A0 A1 B0 C0; do \
+	    case $$revision in A0) file=$(RELEASE_DEF_A0);; A1) file=$(RELEASE_DEF_A1);; B0) file=$(RELEASE_DEF_B0);; C0) file=$(RELEASE_DEF_C0);; esac; \
 	    test -s $$file || { echo "RELEASE ERROR: missing $$file"; exit 1; }; \
 	    expected=$$(awk -v revision=$$revision '$$1 == revision { print $$2 }' $(RELEASE_SUMS)); \
 	    test -n "$$expected" || { echo "RELEASE ERROR: no checksum for $$revision"; exit 1; }; \
