@@ -275,9 +275,15 @@ package sched_model_pkg;
     longint       decisions;
     int           fallbacks;
 
+    // Set only in a probe copy, to see whether one score bit decides
+    int           offset_candidate;
+    int           offset_score;
+
     function new(bit a1 = 0);
-      revision_a1 = a1;
-      plan        = new();
+      revision_a1      = a1;
+      plan             = new();
+      offset_candidate = -1;
+      offset_score     = 0;
       reset();
     endfunction
 
@@ -346,6 +352,13 @@ package sched_model_pkg;
 
     function int age_at(int az, int el);
       return int'(age[age_entry(az, el)]);
+    endfunction
+
+    // Age that the next decision scores, after the pending clear
+    function int next_age(int az, int el);
+      if (clear_pending && clear_index == age_entry(az, el))
+        return 0;
+      return age_at(az, el);
     endfunction
 
     function void age_word(int word);
@@ -423,6 +436,8 @@ package sched_model_pkg;
           result.legal++;
           score = 4 * plan.get(cell_az, cell_el) + age_weight * age_at(cell_az, cell_el)
                   - step_weight * (magnitude(s_az) + magnitude(s_el));
+          if (index == offset_candidate)
+            score += offset_score;
           if (best_index < 0 || score > best_score) begin
             best_score = score;
             best_index = index;

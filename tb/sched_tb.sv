@@ -983,7 +983,133 @@ module sched_tb;
   // Test: window origins and the decision rate
   // ==================================================================
 
+  // Score carry cases
+  // Slice s scores rows 4k + s, and each of its scorers one window column.
+  // Every slice and column gets one decision whose target has an odd step
+  // cost and an odd age term, so the low byte of its score carries from bit
+  // 0 through bits 1 to 4. STEP_WEIGHT is set to the target's age and
+  // AGE_WEIGHT to its step size, so the two cancel and the score is
+  // 4 * CARRY_PRIO, with bit 5 set. A competitor in the same age entry
+  // scores 16 plus or minus the age less, and takes the point if the carry
+  // is lost.
+  localparam int CARRY_PRIO     = 216;
+  localparam int CARRY_ROW_STEP = 9;
+
+  function automatic bit carry_across_nibble(int base, int age_term);
+    logic [7:0] base_low;
+    logic [7:0] term;
+    base_low = 8'(base);
+    term     = 8'(age_term);
+    return base_low[0] && term[0] && ((base_low[4:1] ^ term[4:1]) == 4'hF);
+  endfunction
+
+  task automatic score_carry_sweep();
+    int last_word;
+    int guard;
+    int decided;
+
+    // Target and competitor of each column, in one row per slice
+    for (int slice = 0; slice < 4; slice++)
+      for (int column = 0; column < WINDOW_COLS; column++) begin
+        int target_az;
+        target_az = 2 + 15 * column + ((column == WINDOW_COLS - 1) ? 1 : 0);
+        send(sched_records::box(target_az, CARRY_ROW_STEP * slice, 0, 0, 0, 0, CARRY_PRIO));
+        send(sched_records::box(target_az ^ 1, CARRY_ROW_STEP * slice, 0, 0, 0, 0, CARRY_PRIO - 4));
+      end
+    send(sched_records::frame_end());
+    wait_records_done();
+    pulse_sync();
+    core_cycles(2);
+    wait_swap_idle();
+
+    // Age every word of the target rows once, with the mirror held still far
+    // below them. The sweep starts at word 0 after the core reset.
+    last_word = ((CARRY_ROW_STEP * 3) >> 2) * 16 + 15;
+    ready_mode = READY_HIGH;
+    reg_write(REG_LIMITS, 32'h0004_0208);
+    reg_write(REG_WEIGHTS, 32'h0000_0400);
+    planner_start(64, 50);
+    guard = 0;
+    while (stream.state().sweep_word <= last_word && guard < 4000) begin
+      @(posedge clk_core);
+      guard++;
+    end
+    if (guard >= 4000)
+      fail($sformatf("carry sweep: the aging sweep never passed word %0d", last_word));
+    planner_stop();
+
+    decided = 0;
+    for (int slice = 0; slice < 4; slice++)
+      for (int column = 0; column < WINDOW_COLS; column++) begin
+        int            target_az;
+        int            target_el;
+        int            start_az;
+        int            start_el;
+        int            az0;
+        int            el0;
+        int            index;
+        int            age;
+        int            step;
+        int            base;
+        int            term;
+        logic [31:0]   weights;
+        longint        first;
+        sched_planner  probe;
+        sched_planner  probe_lost;
+        sched_decision result;
+        sched_decision result_lost;
+
+        // An even step size in azimuth takes a row step as well
+        target_az = 2 + 15 * column + ((column == WINDOW_COLS - 1) ? 1 : 0);
+        target_el = CARRY_ROW_STEP * slice;
+        start_az  = target_az - column + WINDOW_RADIUS;
+        start_el  = target_el + ((magnitude(column - WINDOW_RADIUS) % 2 == 0) ? 1 : 0);
+        az0       = clamp(start_az - WINDOW_RADIUS, 0, GRID_AZ - WINDOW_COLS);
+        el0       = clamp(start_el - 1, 0, GRID_EL - 4);
+        index     = WINDOW_COLS * (target_el - el0) + column;
+        if (target_az - az0 != column || target_el % 4 != slice || target_el - el0 > 2)
+          fail($sformatf("carry sweep: cell %0d,%0d is not column %0d of slice %0d", target_az, target_el,
+                         column, slice));
+
+        age     = stream.state().next_age(target_az, target_el);
+        step    = magnitude(target_az - start_az) + magnitude(target_el - start_el);
+        weights = {20'h0, 4'(age), 4'h0, 4'(step)};
+        base    = 4 * CARRY_PRIO - age * step;
+        term    = step * age;
+        if (!carry_across_nibble(base, term))
+          fail($sformatf("carry sweep: slice %0d column %0d, age %0d and step %0d give no carry across bits 1 to 4",
+                         slice, column, age, step));
+
+        // The model takes the target, and the competitor once the carry is lost
+        probe = stream.state().clone();
+        probe.write_register(REG_WEIGHTS, weights);
+        probe.start(start_az, start_el);
+        probe_lost = probe.clone();
+        probe_lost.offset_candidate = index;
+        probe_lost.offset_score     = ((base + term) & 32) ? -32 : 32;
+        result      = probe.decide();
+        result_lost = probe_lost.decide();
+        if (result.candidate != index || result_lost.candidate == index)
+          fail($sformatf("carry sweep: slice %0d column %0d, model takes %0d and %0d without the carry, target %0d",
+                         slice, column, result.candidate, result_lost.candidate, index));
+
+        reg_write(REG_WEIGHTS, weights);
+        first = stream.observed;
+        planner_start(start_az, start_el);
+        run_points_until(first + 1);
+        if (stream.observed == first + 1 && stream.last.candidate == index && !stream.last.fallback)
+          decided++;
+        else
+          fail($sformatf("carry sweep: slice %0d column %0d, target %0d,%0d not taken", slice, column,
+                         target_az, target_el));
+        planner_stop();
+      end
+    $display("window: carry across bits 1 to 4 of the age sum decided %0d of %0d scorers", decided,
+             4 * WINDOW_COLS);
+  endtask
+
   task automatic test_window();
+    score_carry_sweep();
     load_frame(80);
     ready_mode = READY_HIGH;
     traffic_on = 1;
