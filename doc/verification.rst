@@ -37,7 +37,9 @@ simulation after the first.
                            boxes, ignored kinds, frame ends, swaps while planning, register
                            writes while running, random ``path_ready``
    ``test=window``         Every window origin phase (``az0 mod 8``, ``el0 mod 4``), eight
-                           cycles a decision (DR-1)
+                           cycles a decision (DR-1); first one decision for each of the 36
+                           scorers in which a carry of the age sum from bit 0 through bits
+                           1 to 4 decides the point
    ``test=edges``          Each grid edge at full speed for every ``ACC_AZ`` and three slew
                            settings; slew and acceleration on every point; no ``NO_CANDIDATE``
                            without a register change; no halving after a reversal in A0;
@@ -353,13 +355,29 @@ flop loaded from the wrong bit passed.
 9. C0
 =====
 
-C0 runs the locked bench of A1 unchanged, with A1's twelve runs, on its RTL
-and on both of its netlists in the sign-off (runs 29 and 31). The bench
-takes no new test while it is locked. Its mutant draws catch 27 of 30 and
-19 of 20. The survivors are A0's two and A1's one, as in B0, and one of the
-speed patch: a stuck carry across the nibbles of one scorer's prefix adder,
-which no locked run shows at a port (``tb/pending``). ``make c0-proof`` proves that
-scorer equal to B0's, so the function is proved where the bench misses it.
+C0 runs the bench of A1, with A1's twelve runs, on its RTL and on both of
+its netlists in the sign-off (runs 29 and 31). In those runs its mutant
+draws caught 27 of 30 and 19 of 20. The survivors were A0's two and A1's
+one, as in B0, and mutant 5 of the speed patch. It holds the term
+``propagate_2[bit_index] & generate_2[bit_index-4]`` of ``carry[4]`` at 0
+in the low-byte adder of slice 3's scorer 7, so a carry generated at bit 0
+of base and age term and propagated through bits 1 to 4 is lost, and that
+score is 32 too low or too high. ``make c0-proof`` proves that scorer
+equal to B0's.
+
+The window run now starts with one decision for every slice and scorer in
+which exactly that carry decides the point. The targets of slice s lie in
+row 9s, each apart from the others and with a competitor in its age entry.
+Each target has an odd step cost and an odd age, which the run first raises
+to 1 by letting the aging sweep pass the target rows once. ``STEP_WEIGHT``
+is set to the age and ``AGE_WEIGHT`` to the step size, so the score is
+exactly 864, and the competitor scores 16 plus or minus the age less. The
+run checks against the model that the target is taken and that a score
+moved by 32 would give the point to the competitor. All 36 targets are
+taken on A0, A1, B0 and C0, and the mutant check catches mutant 5 in the
+window run (``signoff run signoff/sched_c0.toml --only mutants``, 28 of 30
+and 19 of 20). In the sign-off's bench check on A0 the carry cases took the
+window run from 173 us to 212 us of simulated time.
 
 Beyond the bench, the checks of C0 are given in the table below, each with
 the planted case on which it was seen to fail.
