@@ -231,14 +231,15 @@ SIGNOFF_FLAGS ?=
 signoff: gds power-sources clock-report check-floorplan xcheck xcheck-fault
 	$(MAKE) --no-print-directory scan-shift scan-shift-fault xcheck-netlist xcheck-netlist-fault clock-tree-fault
 	$(MAKE) --no-print-directory a1-rtl a1-synth a1 a1-equiv a1-equiv-fault a1-scan clamp-proof clamp-proof-fault
+	$(MAKE) --no-print-directory scan-gates a1-scan-gates scan-gates-fault
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=build/a1/final/$(DESIGN).v \
 	    XCHECK_NETLIST_DIR=$(CHECKS_DIR)/xcheck_netlist_a1
 	$(MAKE) --no-print-directory xor xor-fault views views-fault
-	$(MAKE) --no-print-directory b0-rtl b0-gates b0-gates-fault b0-proof b0-proof-fault b0-xcheck b0-gds
+	$(MAKE) --no-print-directory b0-rtl b0-gates b0-gates-fault b0-proof b0-proof-fault b0-scan-gates b0-xcheck b0-gds
 	$(MAKE) --no-print-directory b0-clock-report b0-check-floorplan b0-check-floorplan-fault b0-power-sources \
 	    b0-scan-shift b0-xcheck-netlist b0-equiv b0-spare-eco b0-spare-eco-fault views-b0
 	$(MAKE) --no-print-directory release-defs release-defs-fault
-	$(MAKE) --no-print-directory c0-rtl c0-proof c0-proof-fault c0-gates c0-xcheck c0-gds
+	$(MAKE) --no-print-directory c0-rtl c0-proof c0-proof-fault c0-gates c0-scan-gates c0-xcheck c0-gds
 	$(MAKE) --no-print-directory c0-clock-report c0-check-floorplan c0-check-floorplan-fault c0-power-sources \
 	    c0-scan-shift c0-xcheck-netlist c0-equiv c0-fold-fault views-c0
 	status=0; \
@@ -252,6 +253,7 @@ signoff: gds power-sources clock-report check-floorplan xcheck xcheck-fault
 	exit $$status
 
 ci: equiv early check-floorplan xcheck xcheck-fault a1-rtl b0-rtl c0-rtl
+	$(MAKE) --no-print-directory scan-gates a1-scan-gates b0-scan-gates c0-scan-gates scan-gates-fault
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	signoff run signoff/$(DESIGN)_a1.toml --only lock,design,bench --out build/signoff/ci_a1
 	signoff run signoff/$(DESIGN)_b0.toml --only lock,design,bench --out build/signoff/ci_b0
