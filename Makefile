@@ -240,6 +240,7 @@ signoff: gds power-sources clock-report check-floorplan xcheck xcheck-fault
 	    b0-scan-shift b0-xcheck-netlist b0-equiv b0-spare-eco b0-spare-eco-fault views-b0
 	$(MAKE) --no-print-directory release-defs release-defs-fault
 	$(MAKE) --no-print-directory c0-rtl c0-proof c0-proof-fault c0-gates c0-scan-gates c0-xcheck c0-gds
+	$(MAKE) --no-print-directory row-group-proof row-group-proof-fault
 	$(MAKE) --no-print-directory c0-clock-report c0-check-floorplan c0-check-floorplan-fault c0-power-sources \
 	    c0-scan-shift c0-xcheck-netlist c0-equiv c0-fold-fault views-c0
 	status=0; \
