@@ -99,14 +99,18 @@ The test-mode run catches the three mutants that show only with
 the register file without its reset, and an SRAM enable that ignores
 ``scan_mode``). The queue run catches the removed bypass into an empty output
 register through the exact delay of the first point. Two mutants of the
-first draw survive, and no test at the ports can see either:
+first draw survive, and no test at the ports can see either. The sign-off's
+mutant check judges at the ports only, so it still counts both as
+survivors. Each is answered outside it, by a project check or proof:
 
 - The test input of the planner's tables clock gate stuck at 0. In test mode
   that gate then passes only the edges it passes in functional mode, so the
   planner's pipeline registers hold values that section 12 of the interface
   specification leaves undefined. Every decision after test mode reloads them
   in its second cycle. Only the scan chains show the difference, and the RTL
-  ties ``scan_out`` low because the layout stitches them.
+  ties ``scan_out`` low because the layout stitches them. The scan gate
+  check of section 4 fails on this mutant: the gate's test input is then on
+  neither scan port, and the gate can stop its clock in shift.
 - Bit 2 of the row group of window row 3 in slice 0 stuck at 0. Window row 3
   is legal only with the window held at the bottom edge (``el0 = 60``), where
   it is row 63. The next window then starts at row 60 again, and slice 0
@@ -114,7 +118,67 @@ first draw survive, and no test at the ports can see either:
   elevation acceleration limit never allows. The wrong row group is read only
   for candidates that can never be taken. The edges run takes window row 3 at
   the bottom edge 991 times, with rows 44 to 47 raised so that a read of the
-  wrong row group would change a score that counted.
+  wrong row group would change a score that counted. ``make row-group-proof``
+  proves this reason, as given below.
+
+The row group proof runs on the sources of each revision (A0, A1, B0 and C0)
+in functional mode, with ``scan_en`` and ``scan_mode`` at 0, from a reset.
+Yosys elaborates each unit with its clock gates taken as load enables of
+their registers, and the bank macros' outputs left free. The proof has the
+three parts given in the table below.
+
+.. table:: Parts of the row group proof
+
+   ================  ===========================  ==================================================
+   Part              Engine                       What is proved
+   ================  ===========================  ==================================================
+   Planner           SymbiYosys, ``abc pdr``      A copy of ``sched_planner`` holds the mutant's row
+                                                  group of slice 0 beside its own ``group[0]``, on
+                                                  the same gate. In phase 2 of every decision in
+                                                  which the two differ, ``row_legal[0]`` is 0.
+   Slice, each       SymbiYosys, ``abc pdr``      The key that a slice gives the planner in phase 6
+   of four                                        is legal only where its ``row_legal`` is 1.
+   Choice of four    Yosys ``sat``                ``row_hot``, as the planner, the slices and the
+                                                  age unit form it from ``sched_select``, is the
+                                                  same whatever the score bits of an illegal key.
+   ================  ===========================  ==================================================
+
+The planner part assumes what the slice part proves, and the slice part
+assumes that the decision phases shift by one each cycle outside reset and
+that ``row_legal`` changes only after phase 1, which the planner part
+asserts. Both sequential parts are unbounded proofs.
+
+The rest follows from the structure. Slice 0 reads its plan copy at
+``plan_addr[7:0]`` in the cycle before phase 0, unless the previous decision
+ends in that cycle, and in phase 0. The planner's ``group`` changes only at
+the end of phase 7 or at a load, so these reads use the row group that phase
+2 of the same decision sees. What is read reaches only ``word0``,
+``window``, the scorers' ``base`` and ``high``, ``partials`` and ``high``,
+and through ``candidate_keys`` the score bits of ``best_key`` and the
+slice's ``best_high``, ``best_column`` and ``best_word0``. The legal bit of
+every candidate is ``legal_copy``, which is ``column_legal & row_legal``, so
+``best_key[12]`` of slice 0 is 0 whatever was read. The planner, the slices
+and the age unit use a slice's key, column, high and word only through
+``row_hot``, which the third part shows unchanged. A read at another address
+changes no memory. The mutant's ports therefore equal the design's in
+functional mode. Test mode is outside the proof, because every gate then
+passes every edge and section 12 of the interface specification leaves the
+planner's points undefined.
+
+The three parts of the four revisions take 65 s with four jobs (``make
+row-group-proof``): 33 to 43 s for each planner, 4 to 6 s for each slice and
+under a second for each choice. ``make row-group-proof-fault`` fails each
+part on a planted case (``tests/cases/row_group_proof_bad``): the planner
+with bit 2 of window row 2's term cleared in place of row 3's (a
+counterexample at step 13), a slice whose candidates ignore the row mask
+(step 6), and a select that ranks the scores alone.
+
+Neither the scan gate check nor the row group proof changes the RTL or the
+bench, so the sign-off's mutant check gives the same result as before. Both
+draws were run again on A0 with them in place (``signoff run
+signoff/sched.toml --only mutants -j 4``, and with ``--seed 2``). The first
+gave 28 of 30 and 20 of 20 with survivors 0 and 1 (190 s), and the second 28
+of 30 and 18 of 20 with survivors 10, 26, 91 and 92 (203 s).
 
 The second draw left five survivors at first, and the queue run now catches
 one of them (mutant 20, the carry flag of ``RECORDS`` loaded in every cycle
@@ -133,7 +197,9 @@ draw survive on A0, and no test at the ports can tell them from the design:
   cycle later and so still takes the scores of that cycle. In test mode the
   gate passes only the functional edges, which changes only pipeline
   registers that section 12 of the interface specification leaves
-  undefined, as with the planner's tables clock gate above.
+  undefined, as with the planner's tables clock gate above. The scan gate
+  check of section 4 fails on this mutant as well, and the mutant check
+  still counts it as a survivor.
 - Mutant 26, the constant of the fallback's lower elevation clamp
   (``fall_target_el < 0``) changed to 1. For a target of row 0 both arms
   give row 0 and the same step, so no state changes. The sign-off's proof
@@ -189,8 +255,8 @@ xcheck-netlist-fault`` ties the reset pin of the flop behind ``path_valid``
 high in a copy of the netlist, and the check fails on it (``XCHECK FAIL``).
 The fault shows only until the first transfer makes ``path_valid`` known.
 
-4. Scan shift check
-===================
+4. Scan checks
+==============
 
 ``make scan-shift`` shifts a pseudo-random sequence through all twelve
 chains of the routed netlist in ``shift`` mode with the simulator and the
@@ -199,6 +265,48 @@ kit's cell models, and finds for each chain the one delay at which
 (490 or 491 flops, 86 on the APB chain, run 10), on A0 and on A1, whose
 spare flops sit in the chains from the start. ``make scan-shift-fault`` skips one
 flop of chain 5 in a copy of the netlist, and the check fails on it.
+
+``make scan-gates`` holds the clock gates of the A0 RTL to the scan rule of
+the specification, and ``a1-scan-gates``, ``b0-scan-gates`` and
+``c0-scan-gates`` do the same on the other revisions. Yosys elaborates the
+whole block with the cells and macros as black boxes and finds every
+``sg13g2_slgcp_1`` by query. The SCE pin of each gate must be the net of
+``scan_en`` for the gates in the specification's table of B0's new gates
+(section 15), and of ``scan_mode`` for every other gate, with no logic
+between. Each gate is then taken as the OR of its GATE and SCE pins, and a
+SAT proof on that term's cone, with every register and macro output free,
+shows it true with ``scan_en`` and ``scan_mode`` at 1 (shift) for every gate,
+and with ``scan_en`` at 0 and ``scan_mode`` at 1 (test mode) for the gates on
+``scan_mode``. The gates on ``scan_en`` follow their enables in test mode. The
+results are given in the table below.
+
+.. table:: Scan gate check
+
+   ========  =====  ==============  ============  ==========  ==============
+   Revision  Gates  On scan_mode    On scan_en    Open in     Open in test
+                                                  shift       mode
+   ========  =====  ==============  ============  ==========  ==============
+   A0        46     46              0             46          46 of 46
+   A1        46     46              0             46          46 of 46
+   B0        70     46              24            70          46 of 46
+   C0        70     46              24            70          46 of 46
+   ========  =====  ==============  ============  ==========  ==============
+
+Each revision takes about a second, and the four with the failing cases
+about 11 s. The spare gates of B0 and C0 are added by the layout and are not
+in the RTL. The B0 and C0 floorplan checks hold their test input on
+``scan_mode`` and their enable on ``scan_en``, so they pass every edge in
+shift and in test mode. ``make scan-gates-fault`` applies mutant 0 of the
+first draw and mutant 10 of the second (section 2) to copies of the A0 RTL
+(``tests/cases/scan_gates_bad``). The check fails on each with these lines,
+among others:
+
+.. code-block:: text
+
+   SCAN GATES FAULT: u_planner.u_tables_gate.u_cell SCE on neither scan port, specified scan_mode
+   SCAN GATES FAULT: u_planner.u_tables_gate.u_cell can stop the clock in shift (scan_en 1, scan_mode 1)
+   SCAN GATES FAULT: g_slice[3].u_slice.u_score_gate.u_cell SCE on neither scan port, specified scan_mode
+   SCAN GATES FAULT: g_slice[3].u_slice.u_score_gate.u_cell can stop the clock in shift (scan_en 1, scan_mode 1)
 
 5. Gate level
 =============
@@ -257,19 +365,21 @@ RTL (run 14). Both draws are those of section 2.
    ================================  ==========  =========
 
 Every survivor of either draw on A1 lies in A0 logic, and each is answered
-by a test or by the written reason in section 2, as the table below gives.
+by a test, by a check or proof outside the bench, or by the written reason in
+section 2, as the table below gives. The mutant check still counts those
+answered outside the bench as survivors.
 
 .. table:: Survivors of the A1 draws
 
    ======  ======  ==============================================  ==============================
    Draw    Mutant  Change                                          Answer
    ======  ======  ==============================================  ==============================
-   First   0       Test input of the planner's tables clock gate   Reason, section 2
-                   stuck at 0
-   First   1       Bit 2 of the row group of window row 3 in       Reason, section 2
-                   slice 0 stuck at 0
-   Second  10      Test input of slice 3's score clock gate        Reason, section 2
-                   inverted
+   First   0       Test input of the planner's tables clock gate   ``make scan-gates`` fails on
+                   stuck at 0                                      it, section 4
+   First   1       Bit 2 of the row group of window row 3 in       Proved without effect,
+                   slice 0 stuck at 0                              ``make row-group-proof``
+   Second  10      Test input of slice 3's score clock gate        ``make scan-gates`` fails on
+                   inverted                                        it, section 4
    Second  20      Carry flag of ``RECORDS`` loaded in every       Caught by ``test=queue``
                    cycle
    Second  26      Lower elevation clamp of the fallback against   Proved equal, section 2
@@ -318,7 +428,10 @@ the trimmed clock trees and the APB bridge without gates). The bench takes no ne
 test while it is locked. B0's coverage is 99.8% of lines and 99.3% of
 branches, and its mutant draws catch 28 of 30 and 19 of 20. The survivors are
 A0's two of the first draw and A1's ``u_regs.records_low_full`` without
-reset, which no locked run reaches (``tb/pending``).
+reset, which no locked run reaches (``tb/pending``). A0's two are answered as
+in section 2: ``make b0-scan-gates`` checks B0's gates, and ``make
+row-group-proof`` proves the row group survivor on the B0 sources too. The
+mutant check still counts them.
 
 Beyond the bench, the checks of B0 are given in the table below. Each was
 seen to fail on its planted case.
@@ -341,6 +454,9 @@ seen to fail on its planted case.
                                 its flop is equal to its patched RTL             another bit
    ``make b0-scan-shift``       Every chain of the routed B0 shifts, the spare   Through A0's case
                                 flops included
+   ``make b0-scan-gates``       Every gate's test input on its specified port,   Through A0's cases
+                                24 on ``scan_en``, every gate open in shift and
+                                A0's 46 open in test mode
    ===========================  ===============================================  ===============================
 
 The proof against A1 runs unit by unit. A proof of the whole block was
@@ -360,6 +476,8 @@ takes no new test while it is locked. Its mutant draws catch 27 of 30 and
 speed patch: a stuck carry across the nibbles of one scorer's prefix adder,
 which no locked run shows at a port (``tb/pending``). ``make c0-proof`` proves that
 scorer equal to B0's, so the function is proved where the bench misses it.
+A0's two are answered by ``make c0-scan-gates`` and ``make
+row-group-proof``, as in B0.
 
 Beyond the bench, the checks of C0 are given in the table below, each with
 the planted case on which it was seen to fail.
@@ -381,10 +499,11 @@ the planted case on which it was seen to fail.
                                   flop within 80 um of its macro pin
    ``make c0-first-timing``,      B0 at 6.25 ns and C0 by path class, with each    Not applicable: a listing
    ``make c0-timing-classes``     macro's worst read and input
-   ``make c0-scan-shift``,        Chains, resets and feed points, as for B0        Through A0's cases
-   ``c0-xcheck``,
+   ``make c0-scan-shift``,        Chains, resets, feed points and clock gates'     Through A0's cases
+   ``c0-xcheck``,                 test inputs, as for B0
    ``c0-xcheck-netlist``,
-   ``c0-power-sources``
+   ``c0-power-sources``,
+   ``c0-scan-gates``
    =============================  ===============================================  ===============================
 
 The proofs of the speed patch are combinational: the patch keeps every
