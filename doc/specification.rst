@@ -852,8 +852,8 @@ late or the trim stopped short of its window (run 29).
   netlist equal to the C0 RTL. Unfolded, it can't pair a copy with the
   RTL's one gate and gives no answer.
 - ``make c0-gates``: C0's gate list against A1 equals B0's.
-- ``make c0-xcheck``, ``c0-xcheck-netlist``, ``c0-scan-shift`` and
-  ``c0-power-sources``: as for B0.
+- ``make c0-xcheck``, ``c0-xcheck-netlist``, ``c0-scan-shift``,
+  ``c0-scan-gates`` and ``c0-power-sources``: as for B0.
 - ``make c0-first-timing`` and ``c0-timing-classes``: the path classes of
   run 28, on B0 and on C0.
 
