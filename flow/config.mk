@@ -124,4 +124,10 @@ export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/global_route_post.tcl
 # Metal1. The fill step after routing finds no room left.
 export FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/detail_route_pre.tcl
+
+# The final report's drop analysis feeds each supply net at the points
+# of the sign-off's configuration, in place of the stock analysis that
+# final_pre.tcl turns off. Neither hook changes the layout.
+export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/final_pre.tcl
 export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_post.tcl
+export SCHED_POWER_SOURCES    = $(ROOT_DIR)/signoff/sched_power.toml
