@@ -248,7 +248,7 @@ signoff: gds power-sources clock-report check-floorplan xcheck xcheck-fault
 	signoff run signoff/$(DESIGN)_c0.toml -j $(LATE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_c0 || status=1; \
 	$(MAKE) --no-print-directory views-compare-all views-compare-fault power-breakdown power-breakdown-fault \
 	    b0-power-breakdown power-compare c0-power-breakdown c0-power-breakdown-fault c0-power-compare \
-	    c0-first-timing-routed c0-timing-classes || status=1; \
+	    c0-first-timing-routed c0-timing-classes flow-drop flow-drop-fault || status=1; \
 	exit $$status
 
 ci: equiv early check-floorplan xcheck xcheck-fault a1-rtl b0-rtl c0-rtl
