@@ -49,6 +49,7 @@ area without macros. A dot means that the stage was not reached.
    30   Release 1.4, A0, A1, B0 and C0   release sign-off      +0.072    0.0         +0.071    0         0      728,327
    31   C0 tree cells within target      GDS, sign-off         +0.239    0.0         +0.083    0         0      729,541
    32   Release 1.5, A0, A1, B0 and C0   release sign-off      +0.239    0.0         +0.083    0         0      729,541
+   34   Flow's drop at the feed points   final report          .         .           .         .         .      .
    ===  ===============================  ====================  ========  ==========  ========  ========  =====  ==========
 
 Runs 8 and 9 give the sign-off's slack check alone, and their DRC count is
@@ -74,4 +75,5 @@ those of C0, whose layout it repeats; A0, A1 and B0 repeat run 27. Run 31's
 are the sign-off's of C0 with 1x chain stages and no unloaded tree cells,
 whose record check failed only on the setup slack that run 30 had recorded,
 and run 32's those of C0, whose layout it repeats; A0, A1 and B0 repeat
-run 27.
+run 27. Run 34 reran only the final report on the layouts of release 1.5,
+so its row holds no figures of its own.
