@@ -1222,20 +1222,91 @@ module sched_tb;
   // Test: path queue
   // ==================================================================
 
-  // Ignored records past the wrap of the low half of RECORDS. They pause at 0xFFFF, so the
-  // carry into the upper half must wait for the next record.
-  task automatic records_past_wrap();
+  // Ignored records until the low half of RECORDS is margin below 0xFFFF
+  task automatic records_to_wrap(int margin = 0);
     longint wrap;
-    wrap = frames.records - (frames.records % 65536) + 65535;
+    wrap = frames.records - (frames.records % 65536) + 65535 - margin;
     while (frames.records + record_queue.size() < wrap)
       send(sched_records::ignored());
     while (frames.records < wrap)
       core_cycles(1);
+  endtask
+
+  // Ignored records past the wrap of the low half of RECORDS. They pause at 0xFFFF, so the
+  // carry into the upper half must wait for the next record. An APB reset in the pause leaves
+  // the count and its carry.
+  task automatic records_past_wrap();
+    logic [31:0] data;
+    bit          slverr;
+    bit          aborted;
+    records_to_wrap();
     core_cycles(20);
     reg_check(REG_RECORDS, 32'(frames.records), '1, "RECORDS before the low half wraps ");
+
+    @(posedge clk_apb);
+    #7.9;
+    rst_apb_n = 1'b0;
+    #60;
+    rst_apb_n = 1'b1;
+    apb_access(0, REG_RECORDS, 0, data, slverr, aborted, 24);
+    if (aborted || slverr !== 1'b0 || data !== 32'(frames.records))
+      fail($sformatf("first read of RECORDS after an APB reset at 0xFFFF: 0x%08h slverr %b%s, expected 0x%08h",
+                     data, slverr, aborted ? " (abandoned)" : "", 32'(frames.records)));
+
     for (int index = 0; index < 40; index++)
       send(sched_records::ignored());
     wait_records_done();
+    reg_check(REG_RECORDS, 32'(frames.records), '1, "RECORDS after the carry into the upper half ");
+  endtask
+
+  // Core reset alone or both resets in traffic, with the low half of RECORDS at 0xFFFF and its
+  // carry pending. The next records wait at trk_valid through the reset and the clear, and then
+  // count from 0.
+  task automatic records_reset(bit both);
+    logic [31:0] data;
+    bit          slverr;
+    bit          aborted;
+    string       name;
+    name = both ? "both resets" : "the core reset";
+
+    // The planner runs only for the last 2000 records, which keeps the run short
+    records_to_wrap(2000);
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    planner_start(30, 40);
+    traffic_on = 1;
+    fork
+      sync_traffic(300);
+    join_none
+    records_to_wrap();
+    core_cycles(3);
+    #(both ? 4.4 : 2.1);
+
+    for (int index = 0; index < 24; index++)
+      send(sched_records::ignored());
+    rst_core_n = 1'b0;
+    if (both) begin
+      rst_apb_n = 1'b0;
+      #60;
+      rst_apb_n = 1'b1;
+      #40;
+    end
+    else
+      #100;
+    rst_core_n = 1'b1;
+    apb_access(0, REG_RECORDS, 0, data, slverr, aborted);
+    if (aborted || data !== 32'h0)
+      fail($sformatf("first read of RECORDS after %s at 0xFFFF: 0x%08h slverr %b%s, expected 0", name, data,
+                     slverr, aborted ? " (abandoned)" : ""));
+    traffic_on = 0;
+    ready_mode = READY_LOW;
+
+    wait_init();
+    wait_records_done();
+    reg_check(REG_RECORDS, 32'(frames.records), '1, $sformatf("RECORDS after %s at 0xFFFF ", name));
+    check_reset_values($sformatf("queue, %s", name));
+    $display("queue: %s at 0xFFFF, first read 0x%08h slverr %b, then %0d records counted at %0.1f us", name,
+             data, slverr, frames.records, $realtime / 1000.0);
   endtask
 
   task automatic test_queue();
@@ -1305,6 +1376,10 @@ module sched_tb;
     if (!underrun_exact)
       fail("queue: the underrun count could not be followed");
 
+    // Resets with the RECORDS carry pending
+    records_reset(0);
+    records_reset(1);
+
     // First point after a core reset, with the planner enabled during the clear
     ready_mode = READY_HIGH;
     core_cycles(3);
@@ -1356,6 +1431,10 @@ module sched_tb;
     load_frame(48);
     if (frames.plan_copy != 1)
       fail("test_mode: copy B is not the plan copy");
+
+    // The low half of RECORDS at 0xFFFF, so that the core reset below must also clear the
+    // carry into the upper half without a clk_core edge
+    records_to_wrap();
 
     // Registers and the interrupt
     @(negedge clk_core);
@@ -1461,6 +1540,11 @@ module sched_tb;
   // Test: registers and interrupt
   // ==================================================================
 
+  realtime core_edge_time;
+
+  always @(posedge clk_core)
+    core_edge_time = $realtime;
+
   task automatic test_regs();
     logic [11:0] writable[$];
     logic [31:0] masks[$];
@@ -1476,6 +1560,8 @@ module sched_tb;
     int          early;
     int          between;
     int          late;
+    int          before_ready;
+    int          after_ready;
     realtime     delay;
 
     check_reset_values("regs");
@@ -1664,6 +1750,65 @@ module sched_tb;
              early, between, late);
     if (early == 0 || between == 0 || late == 0)
       fail("regs: the event never fell before, during or after the enable write");
+
+    // An event after the cycle in which a W1C write takes effect stays set. Cycle n begins on
+    // the second or third clk_core edge after the request rises, so an event cycle that begins
+    // on the third edge or later is cycle n or a later one.
+    before_ready = 0;
+    after_ready  = 0;
+    for (int offset = 3; offset <= 12; offset++)
+      for (int phase = 0; phase < 5; phase++) begin
+        realtime request_time;
+        realtime event_time;
+        realtime ready_time;
+        realtime after_edge;
+        int      edges;
+
+        // Request on the clk_apb edge two cycles on, placed in one fifth of the core period
+        do begin
+          @(posedge clk_apb);
+          #0.01;
+          after_edge = $realtime - 0.01 + 2 * APB_PERIOD - core_edge_time;
+          while (after_edge >= core_period)
+            after_edge -= core_period;
+        end while (after_edge < phase * core_period / 5.0 || after_edge >= (phase + 1) * core_period / 5.0);
+
+        fork
+          apb_access(1, REG_INT_STATUS, 32'h2, data, slverr, aborted);
+          begin
+            @(apb_setup_event);
+            request_time = $realtime;
+            edges = 0;
+            while (edges < offset - 1) begin
+              @(posedge clk_core);
+              if ($realtime > request_time)
+                edges++;
+            end
+            path_sync <= #1 1'b1;
+            @(posedge clk_core);
+            event_time = $realtime;
+            path_sync <= #1 1'b0;
+          end
+          begin
+            @(posedge apb_ready);
+            ready_time = $realtime;
+          end
+        join
+        if (event_time < ready_time)
+          before_ready++;
+        else
+          after_ready++;
+        core_cycles(4);
+        apb_access(0, REG_INT_STATUS, 0, data, slverr, aborted);
+        if (slverr !== 1'b0 || data !== regs.int_status || data[INT_SYNC_MISSED] !== 1'b1)
+          fail($sformatf("INT_STATUS 0x%08h slverr %b after a W1C write with the sync-missed event on clk_core edge %0d after the request, request %0.2f ns after a clk_core edge, expected 0x%08h",
+                         data, slverr, offset, after_edge, regs.int_status));
+      end
+    $display("regs: sync missed after the W1C write took effect, %0d times before apb_ready rose, %0d after",
+             before_ready, after_ready);
+    if (before_ready == 0)
+      fail("regs: no sync-missed event fell before apb_ready rose");
+
     clear_interrupts();
     check_quiet("regs");
   endtask
