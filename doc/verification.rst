@@ -48,11 +48,16 @@ simulation after the first.
                            ``trk_ready`` bounds (DR-2)
    ``test=queue``          Exactly 258 points held, drain, empty, underrun count and its
                            saturation, ``SUBFRAMES`` wrap, ``RECORDS`` carried into its upper
-                           half after a pause at 0xFFFF; the first point after a core reset
+                           half after a pause at 0xFFFF with an APB reset in the pause; a core
+                           reset alone and both resets in traffic with ``RECORDS`` at 0xFFFF
+                           and records waiting, a read in the first cycle after each, and
+                           the count from 0 after them; the first point after a core reset
                            exactly ten cycles after ``trk_ready`` rises
    ``test=regs``           Reset values, masks, read-only and unmapped registers, errors,
                            write-1-to-clear with the event winning, ``apb_irq``, a status bit
-                           set as its enable clears (DR-6)
+                           set as its enable clears (DR-6), and a ``SYNC_MISSED`` event in
+                           cycle n or later of a write of 1 to its bit, at five phases of the
+                           two clocks, which must stay set
    ``test=reset_core``     Core reset alone in traffic, an access in the first cycle after it,
                            and the reset at 64 offsets of a read and of a write (DR-3, R-3)
    ``test=reset_apb``      APB reset alone, idle and at 12 offsets of a read and a write, the
@@ -60,23 +65,29 @@ simulation after the first.
    ``test=reset_both``     Both resets at 100 ns and 60 ns from a busy state, three times
    ``test=reset_sweep``,   Both resets at 40 steps of 5 ns around a write. Then test mode:
    ``then=test_mode``      registers, ``apb_irq`` after an APB reset, a core reset with
-                           ``clk_core`` stopped just after the core took a read and the next
-                           read answered only once served, records that change no cell, and
-                           a frame loaded before test mode planned after it
+                           ``clk_core`` stopped just after the core took a read, with
+                           ``RECORDS`` at 0xFFFF, and the next read answered only once served,
+                           records that change no cell and count from 0, and a frame loaded
+                           before test mode planned after it
    ======================  ====================================================================
 
 All twelve runs pass under Verilator in the sign-off's bench check (16 of 16
 items, ``signoff run signoff/sched.toml --only design,bench``), and the
-workload gives 8.000 cycles a point. Together the runs simulate for about 9 s,
-and the whole check takes about 81 s with its build.
+workload gives 8.000 cycles a point. Together the runs simulate 4.71 ms of
+operation in about 6.4 s (the check's ``rtl_simulation_s``, on a shared
+machine), and the whole check takes about 62 s with its build. The queue run
+is the longest (1.53 ms), because it takes ``RECORDS`` to 0xFFFF three times,
+and the test-mode run takes it there once more.
 
 2. Coverage and mutants
 =======================
 
 The sign-off's coverage and mutant checks gave the figures in the table
-below (``--only coverage,mutants``, on the RTL of the same commit as this
-document, run 14). The first mutant draw is the one that CI runs. A second
-draw (``--seed 2``) was taken to find what the first one leaves.
+below (``--only coverage,mutants``, run 14). The first mutant draw is the one
+that CI runs. A second draw (``--seed 2``) was taken to find what the first
+one leaves, and its figures are those of ``signoff run signoff/sched.toml
+--only mutants --seed 2`` with the register and ``RECORDS`` tests of
+section 1.
 
 .. table:: Coverage and mutants of A0
 
@@ -88,7 +99,7 @@ draw (``--seed 2``) was taken to find what the first one leaves.
    Mutants, all modules              28 of 30    26 of 30
    Mutants, control logic            20 of 20    14 of 20
    Second draw, all modules          28 of 30    26 of 30
-   Second draw, control logic        18 of 20    14 of 20
+   Second draw, control logic        19 of 20    14 of 20
    ================================  ==========  =========
 
 The lines not reached are the upper half of ``POINTS``, which needs 65,536
@@ -116,15 +127,31 @@ first draw survive, and no test at the ports can see either:
   the bottom edge 991 times, with rows 44 to 47 raised so that a read of the
   wrong row group would change a score that counted.
 
-The second draw left five survivors at first, and the queue run now catches
-one of them (mutant 20, the carry flag of ``RECORDS`` loaded in every cycle
-instead of at each record). The flag is set as the low half reaches 0xFFFF
+The second draw left five survivors at first. The queue run now catches
+mutant 20, the carry flag of ``RECORDS`` loaded in every cycle instead of at
+each record. The flag is set as the low half reaches 0xFFFF
 and must hold until the next record carries into the upper half. Loaded in
 every cycle it falls again one cycle later, so the carry is lost unless the
 next record follows at once. The queue run therefore sends ignored records
 up to 0xFFFF, pauses for 20 cycles and sends 40 more, while its underrun
-count saturates, and then reads ``RECORDS``. Four mutants of the second
-draw survive on A0, and no test at the ports can tell them from the design:
+count saturates, and then reads ``RECORDS``.
+
+The regs run now catches mutant 91, ``~ack`` stuck at 1 in the access term
+of the register file. The register file then takes a transfer again in every
+second ``clk_core`` cycle until it sees the request fall, two cycles after
+``apb_ready`` rises, so a repeated write of 1 to ``INT_STATUS`` clears an
+event that came after cycle n. The run writes 1 to ``SYNC_MISSED`` and
+places a ``path_sync`` pulse so that the event cycle begins on the third to
+the twelfth ``clk_core`` edge after the request rises, with the request at
+five phases of the core clock. Cycle n begins on the second or third edge,
+so every such event falls in cycle n or later and must leave the bit set
+(interface specification, section 8). The mutant clears it with the event on
+the third edge at every phase, for example ``INT_STATUS 0x00000000 slverr 0
+after a W1C write with the sync-missed event on clk_core edge 3 after the
+request``.
+
+Three mutants of the second draw survive on A0, and no test at the ports
+can tell them from the design:
 
 - Mutant 10, the test input of slice 3's score clock gate inverted. In
   functional mode the gate then passes every edge, so the score registers
@@ -143,22 +170,6 @@ draw survive on A0, and no test at the ports can tell them from the design:
   (``scripts/proofs/planner_equiv.tcl``). ``make clamp-proof-fault`` changes
   the constant to 2 instead, which clamps a target of row 1, and the proof
   fails on it (8 cells unproven), as it must.
-- Mutant 91, ``~ack`` stuck at 1 in the access term of the register file.
-  The register file then takes a transfer again in every second
-  ``clk_core`` cycle until it sees the request fall, two cycles after
-  ``apb_ready`` rises. A repeated write stores the same value, and a
-  repeated read returns a value from later in the same transfer. The one
-  effect that a test can judge is a repeated write of 1 to ``INT_STATUS``,
-  which clears an event that came after the first. In A0 every event passes
-  through a flop before ``INT_STATUS``, so an event caused after
-  ``apb_ready`` rises meets the last repeated write in the same cycle at the
-  latest, and it wins there as section 8 of the interface specification
-  requires. An event inside the transfer can be cleared. Release 1.1 gives
-  the cycle in which a write takes effect (interface specification, section
-  8), and a simulation outside the bench saw the mutant break it, but the
-  bench is locked and takes no new test, so the mutant still survives. The
-  A1 underrun flag is set in the underrun cycle itself, and the underrun
-  run catches the mutant with it (section 6).
 - Mutant 92, ``~wen_a`` stuck at 1 in the capture enable of slice 0's bank
   A. The capture register then also loads after a write. The macro's output
   holds through a write, since ``A_REN`` is low, so the load repeats the
@@ -166,7 +177,14 @@ draw survive on A0, and no test at the ports can tell them from the design:
   core reset that falls between a read and its capture, and then only until
   the bank is next read. The clear after reset runs in that time, and
   neither the planner nor the ingest uses the register before its own read
-  of the bank.
+  of the bank. In test mode the capture gate passes every edge, so the
+  register follows the macro output with or without the mutant. The mutant
+  was simulated beside the design on the same inputs, outside the bench,
+  in the twelve runs and in 40 core resets placed in the cycle in which
+  slice 0's bank A captures a read. After one of those resets the two
+  capture registers differed for 642 cycles, until the planner's first read
+  of the bank, and no port differed in any cycle. In the other 39 the read
+  returned what the register already held.
 
 3. Four-state check
 ===================
@@ -206,7 +224,10 @@ flop of chain 5 in a copy of the netlist, and the check fails on it.
 The sign-off's gate-level check ran every bench run, the test-mode run and
 the new cases of the queue and edges runs included, on the synthesized and
 the routed netlists from three random starts and from all ones, and passed
-(24 of 24 items) on A0 in run 10 and on the A1 netlists in run 12.
+(24 of 24 items) on A0 in run 10 and on the A1 netlists in run 12. The
+``RECORDS`` reset cases of the queue and test-mode runs and the
+``SYNC_MISSED`` case of the regs run were added later and have not yet run
+on the netlists.
 
 6. A1 bench
 ===========
@@ -274,7 +295,7 @@ by a test or by the written reason in section 2, as the table below gives.
                    cycle
    Second  26      Lower elevation clamp of the fallback against   Proved equal, section 2
                    row 1
-   Second  91      Register file takes a request again while its   Caught by ``then=underrun``
+   Second  91      Register file takes a request again while its   Caught by ``test=regs``
                    acknowledge is high
    Second  92      Bank A of slice 0 captures its output after     Reason, section 2
                    a write
@@ -312,13 +333,22 @@ moved with them and split the gates (7 and 2, then 5 and 4).
 8. B0
 =====
 
-B0 runs the locked bench of A1 unchanged, with A1's twelve runs, on its RTL
+B0 runs the bench of A1 unchanged, with A1's twelve runs, on its RTL
 and on both of its netlists in the sign-off (runs 22, 24 and 26; run 26 has
-the trimmed clock trees and the APB bridge without gates). The bench takes no new
-test while it is locked. B0's coverage is 99.8% of lines and 99.3% of
-branches, and its mutant draws catch 28 of 30 and 19 of 20. The survivors are
-A0's two of the first draw and A1's ``u_regs.records_low_full`` without
-reset, which no locked run reaches (``tb/pending``).
+the trimmed clock trees and the APB bridge without gates). B0's coverage is
+99.8% of lines and 99.3% of branches, and its mutant draws caught 28 of 30
+and 19 of 20 in those runs. The survivors were A0's two of the first draw
+(``tb/pending``) and ``u_regs.records_low_full`` without reset.
+
+B0's counter clock gates pass every edge while the core reset is asserted,
+so a carry flag without a reset of its own is loaded with 0 by the first
+``clk_core`` edge of the reset. Only a reset with ``clk_core`` stopped, as
+test mode allows, leaves it set. The test-mode run takes ``RECORDS`` to
+0xFFFF before its core reset with the clock stopped, and the records that
+follow must count from 0, so the control draw now catches 20 of 20
+(``signoff run signoff/sched_b0.toml --only mutants``, mutant 97 caught by
+``test=reset_sweep,then=test_mode``). The reset cases of the queue run pass
+with the mutant, for the reason above.
 
 Beyond the bench, the checks of B0 are given in the table below. Each was
 seen to fail on its planted case.
@@ -353,13 +383,15 @@ flop loaded from the wrong bit passed.
 9. C0
 =====
 
-C0 runs the locked bench of A1 unchanged, with A1's twelve runs, on its RTL
-and on both of its netlists in the sign-off (runs 29 and 31). The bench
-takes no new test while it is locked. Its mutant draws catch 27 of 30 and
-19 of 20. The survivors are A0's two and A1's one, as in B0, and one of the
+C0 runs the bench of A1 unchanged, with A1's twelve runs, on its RTL
+and on both of its netlists in the sign-off (runs 29 and 31). Its mutant
+draws caught 27 of 30 and 19 of 20 in those runs. The survivors were A0's
+two and the ``RECORDS`` carry flag without reset, as in B0, and one of the
 speed patch: a stuck carry across the nibbles of one scorer's prefix adder,
 which no locked run shows at a port (``tb/pending``). ``make c0-proof`` proves that
 scorer equal to B0's, so the function is proved where the bench misses it.
+The test-mode run catches the carry flag as in B0, and the control draw
+catches 20 of 20 (``signoff run signoff/sched_c0.toml --only mutants``).
 
 Beyond the bench, the checks of C0 are given in the table below, each with
 the planted case on which it was seen to fail.
