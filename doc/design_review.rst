@@ -152,7 +152,7 @@ Bench runs are named by their plusargs (``test=NAME``).
      - Blocks function
      - A gate serves only flops that load under one identical enable.
        Flops that form no group of 8 keep their muxes.
-     - The locked bench on the B0 RTL and netlist (``test=regs``,
+     - The A1 bench on the B0 RTL and netlist (``test=regs``,
        ``then=underrun``), ``make b0-gates`` (every new gate with its
        enable and flop count) and its failing case ``make b0-gates-fault``
    * - DR-12
@@ -179,7 +179,7 @@ Bench runs are named by their plusargs (``test=NAME``).
        enables keep B0's logic and no output buffer is added.
      - ``make c0-first-timing`` (the queue's port path and read by class),
        the clock report's advance per macro (``make c0-clock-report``), C0's
-       sign-off (clocks and setup in ``func``), the locked bench's
+       sign-off (clocks and setup in ``func``), the A1 bench's
        ``test=queue``, ``test=edges`` and ``test=mixed`` runs on C0's RTL and
        netlist
    * - DR-14
@@ -215,5 +215,5 @@ Bench runs are named by their plusargs (``test=NAME``).
        modules equal to B0's.
      - The class's slack in ``make c0-first-timing`` and in C0's sign-off,
        ``make c0-proof`` and its failing case ``make c0-proof-fault``, the
-       locked bench's ``test=workload`` and ``test=window`` runs on C0's RTL
+       A1 bench's ``test=workload`` and ``test=window`` runs on C0's RTL
        and netlist

@@ -187,11 +187,10 @@ counterexample at step 13), a slice whose candidates ignore the row mask
 (step 6), and a select that ranks the scores alone.
 
 Neither the scan gate check nor the row group proof changes the RTL or the
-bench, so the sign-off's mutant check gives the same result as before. Both
-draws were run again on A0 with them in place (``signoff run
-signoff/sched.toml --only mutants -j 4``, and with ``--seed 2``). The first
-gave 28 of 30 and 20 of 20 with survivors 0 and 1 (190 s), and the second 28
-of 30 and 18 of 20 with survivors 10, 26, 91 and 92 (203 s).
+bench, so the sign-off's mutant check still counts both survivors. The
+second draw, run again on the bench of section 1 (``signoff run
+signoff/sched.toml --only mutants --seed 2``, 265 s), catches 28 of 30 and
+19 of 20, with survivors 10, 26 and 92.
 
 The second draw left five survivors at first. The queue run now catches
 mutant 20, the carry flag of ``RECORDS`` loaded in every cycle instead of at
