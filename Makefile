@@ -238,11 +238,11 @@ signoff: gds power-sources clock-report check-floorplan xcheck xcheck-fault
 	$(MAKE) --no-print-directory b0-rtl b0-gates b0-gates-fault b0-proof b0-proof-fault b0-scan-gates b0-xcheck b0-gds
 	$(MAKE) --no-print-directory b0-clock-report b0-check-floorplan b0-check-floorplan-fault b0-power-sources \
 	    b0-scan-shift b0-xcheck-netlist b0-equiv b0-spare-eco b0-spare-eco-fault views-b0
-	$(MAKE) --no-print-directory release-defs release-defs-fault
 	$(MAKE) --no-print-directory c0-rtl c0-proof c0-proof-fault c0-gates c0-scan-gates c0-xcheck c0-gds
 	$(MAKE) --no-print-directory row-group-proof row-group-proof-fault
 	$(MAKE) --no-print-directory c0-clock-report c0-check-floorplan c0-check-floorplan-fault c0-power-sources \
 	    c0-scan-shift c0-xcheck-netlist c0-equiv c0-fold-fault views-c0
+	$(MAKE) --no-print-directory release-defs release-defs-fault
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(LATE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	signoff run signoff/$(DESIGN)_a1.toml -j $(LATE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_a1 || status=1; \
