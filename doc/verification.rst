@@ -85,7 +85,7 @@ and the test-mode run takes it there once more.
 =======================
 
 The sign-off's coverage and mutant checks gave the figures in the table
-below (``--only coverage,mutants``, run 14). The first mutant draw is the one
+below, in the whole sign-off of run 35. The first mutant draw is the one
 that CI runs. A second draw (``--seed 2``) was taken to find what the first
 one leaves, and its figures are those of ``signoff run signoff/sched.toml
 --only mutants --seed 2`` with the register and ``RECORDS`` tests of
@@ -105,7 +105,9 @@ section 1.
    ================================  ==========  =========
 
 The lines not reached are the upper half of ``POINTS``, which needs 65,536
-points, and one arm of the planner's row range test.
+points, and one arm of the planner's row range test. The other revisions
+reach 99.8% of their lines and 99.3% of their branches, with the same lines
+missed (run 35).
 
 The test-mode run catches the three mutants that show only with
 ``scan_mode`` at 1 (the APB reset bypass inverted, the ``answered`` flop of
@@ -333,10 +335,10 @@ among others:
 The sign-off's gate-level check ran every bench run, the test-mode run and
 the new cases of the queue and edges runs included, on the synthesized and
 the routed netlists from three random starts and from all ones, and passed
-(24 of 24 items) on A0 in run 10 and on the A1 netlists in run 12. The
-``RECORDS`` reset cases of the queue and test-mode runs and the
-``SYNC_MISSED`` case of the regs run were added later and have not yet run
-on the netlists.
+(24 of 24 items) on A0 in run 10 and on the A1 netlists in run 12. With
+the carry cases of the window run, the ``RECORDS`` reset cases of the queue
+and test-mode runs and the ``SYNC_MISSED`` case of the regs run, it passed
+again (24 of 24 items) on the netlists of A0, A1, B0 and C0 in run 35.
 
 6. A1 bench
 ===========
@@ -373,7 +375,8 @@ and 50 MHz, and a single event cannot be placed against the clear cycle from
 the ports.
 
 The sign-off's mutant check gave the figures in the table below on the A1
-RTL (run 14). Both draws are those of section 2.
+RTL, the first draw in the whole sign-off of run 35 and the second with
+``--seed 2`` on the same sources. Both draws are those of section 2.
 
 .. table:: Mutants of A1
 

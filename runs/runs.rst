@@ -49,7 +49,9 @@ area without macros. A dot means that the stage was not reached.
    30   Release 1.4, A0, A1, B0 and C0   release sign-off      +0.072    0.0         +0.071    0         0      728,327
    31   C0 tree cells within target      GDS, sign-off         +0.239    0.0         +0.083    0         0      729,541
    32   Release 1.5, A0, A1, B0 and C0   release sign-off      +0.239    0.0         +0.083    0         0      729,541
+   33   Tests for mutant survivors       bench, mutants        .         .           .         .         .      .
    34   Flow's drop at the feed points   final report          .         .           .         .         .      .
+   35   Release 1.6, A0, A1, B0 and C0   release sign-off      +0.239    0.0         +0.083    0         0      729,541
    ===  ===============================  ====================  ========  ==========  ========  ========  =====  ==========
 
 Runs 8 and 9 give the sign-off's slack check alone, and their DRC count is
@@ -76,4 +78,6 @@ are the sign-off's of C0 with 1x chain stages and no unloaded tree cells,
 whose record check failed only on the setup slack that run 30 had recorded,
 and run 32's those of C0, whose layout it repeats; A0, A1 and B0 repeat
 run 27. Run 34 reran only the final report on the layouts of release 1.5,
-so its row holds no figures of its own.
+so its row holds no figures of its own. Run 33 changed the bench and added checks
+and proofs, with no layout. Run 35's figures are those of C0, whose layout
+and recorded figures it repeats from run 32; A0, A1 and B0 repeat run 27.
