@@ -77,14 +77,11 @@ reports to the flow's reports folder. It stops on a feed point that it
 can't read or that lies off the net's top layer. The pre-hook changes only
 the two variables, and the post-hook runs after the database, the DEF, the
 netlist and the parasitics are written and the timing is reported. A0's
-final report now prints::
+final report now prints the flow's own lines below, then the solver's
+report of each net with 62.7 mW and a worst drop of 49.9 mV on VDD::
 
    IR drop analysis for power nets is skipped because PWR_NETS_VOLTAGES is undefined
    IR drop analysis for ground nets is skipped because GND_NETS_VOLTAGES is undefined
-   ...
-   [INFO PSM-0015] Reading location of sources from: .../VDD.vsrc.
-   Total power      : 6.27e-02 W
-   Worstcase IR drop: 4.99e-02 V
 
 and its ``supply_drop.rpt`` reads::
 
@@ -157,13 +154,12 @@ where ``REL`` is the build of run 32. ``make flow-drop`` took about 5 min.
 5. Not run
 ==========
 
-The whole flow was not run again. The new hooks and settings change the
-layout stamps, so the next ``make signoff`` redoes every layout from the
-floorplan. Its DEFs of A0, A1 and B0 are then held to release 1.3 by
-``release-defs``, which has no checksum of C0. The A1 and B0 ECO flows reach the
-same hooks through ``flow/config.mk`` and ``flow/config_b0.mk``; their own
-make targets were not rerun, and A1's figures come from its filled database
-through the A0 configuration, as ``eco/eco.mk`` runs it. No sign-off was
+The whole flow was not run again in this run. Run 35 then ran it from a
+clean checkout, and every final DEF equalled its release (``release-defs``,
+which now holds C0 as well), with ``make flow-drop`` giving this table
+again. The A1 and B0 ECO flows reach the same hooks through
+``flow/config.mk`` and ``flow/config_b0.mk``, and A1's figures come from its
+filled database through the A0 configuration, as ``eco/eco.mk`` runs it. No sign-off was
 run. The size of the source squares was not varied. The flow's IR heat map
 picture, which the stock report draws only where the layout tool has a
 GUI, is no longer made.
