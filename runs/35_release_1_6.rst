@@ -84,10 +84,10 @@ The results are given in the table below.
    ====================  ===============================================  ======
    Configuration         Result                                           Time
    ====================  ===============================================  ======
-   ``sched.toml``        RESULT_A0
-   ``sched_a1.toml``     RESULT_A1
-   ``sched_b0.toml``     RESULT_B0
-   ``sched_c0.toml``     RESULT_C0
+   ``sched.toml``        SIGNOFF PASS, 30 passed, record and lock judged  590 s
+   ``sched_a1.toml``     SIGNOFF PASS, 31 passed, record and lock judged  599 s
+   ``sched_b0.toml``     SIGNOFF PASS, 30 passed, record and lock judged  527 s
+   ``sched_c0.toml``     SIGNOFF PASS, 30 passed, record and lock judged  588 s
    ====================  ===============================================  ======
 
 The release runs leave out the kit's extra DRC rules, as the sign-off does
