@@ -1,0 +1,41 @@
+# ====================================================================
+# config_d0.mk : layout configuration of the D0 compact outline
+# ====================================================================
+
+# D0 is B0's design (A1's function, B0's clock gates, spare gates and
+# clock tree scheme) at 140 MHz in an outline of at most 90 % of A0's
+# die. It starts from B0's configuration and changes the outline, the
+# pins, the placement density and what follows from them.
+include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config_b0.mk
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+# Fixed after the trial route (runs/36_d0_trial.rst). Channels keep 17
+# rows (64.26 um), since the trial's channels already ran over their
+# horizontal capacity at that height, and the width is cut to stay
+# within 90 % of A0's die: 1610.88 x 1247.40 um = 2,009,392 um2.
+export DIE_AREA             = 0.00 0.00 1610.88 1247.40
+export CORE_AREA            = 10.08 11.34 1600.80 1236.06
+export SCHED_UTILIZATION    = 0.68
+
+# The ingest strip keeps A0's width, so that the bank column keeps its
+# place and nothing of the column is derived from the netlist.
+export SCHED_WEST_STRIP     = 52.32
+
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/d0/macros.tcl
+export SCHED_EAST_CORRIDOR  = 14.40
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+# D0's own pin table keeps A0's edges, layers and order. It is written
+# by scripts/d0_pins.py from A0's pins and D0's floorplan, and placed at
+# floorplan, ahead of the cells.
+export IO_CONSTRAINTS       = $(FLOW_DIR)/d0/pins.tcl
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+# A0 placed at a density of six points over its utilization.
+export PLACE_DENSITY        = 0.74
