@@ -15,7 +15,7 @@ D0_RTL_FILES     = $(shell python3 -c 'import json; print(" ".join(json.load(ope
 
 # The D0 configuration includes B0's and A0's, so a change of any of
 # them redoes the D0 layout.
-D0_FLOW_FILES = $(D0_FLOW_CONFIG) flow/config_b0.mk flow/config.mk $(wildcard flow/*.tcl flow/d0/*.tcl)
+D0_FLOW_FILES = $(D0_FLOW_CONFIG) flow/config_d0.mk flow/config_b0.mk flow/config.mk $(wildcard flow/*.tcl flow/d0/*.tcl)
 
 D0_MAKE = $(MAKE) --no-print-directory \
     BUILD=$(D0_BUILD) \
@@ -34,3 +34,12 @@ d0-synth: $(D0_DESIGN)
 
 d0-floorplan d0-place d0-place-timing d0-cts d0-clock-report d0-grt d0-route d0-final d0-gds: d0-%: $(D0_DESIGN)
 	$(D0_MAKE) $*
+
+# ====================================================================
+# Trial outline
+# ====================================================================
+# The trial keeps its own folder, so that its route stays beside D0's.
+.PHONY: d0-trial-grt
+
+d0-trial-grt: $(D0_DESIGN)
+	$(MAKE) --no-print-directory d0-grt D0_BUILD=build/d0/trial D0_FLOW_CONFIG=flow/config_d0_trial.mk

@@ -11,6 +11,7 @@ lower edge. Every crossing with a TopMetal1 stripe of the same net in the
 DEF becomes one feed point.
 """
 
+import os
 import re
 import sys
 
@@ -68,7 +69,7 @@ def main():
     top = max(high for items in found.values() for _, _, high in items)
     lines = [
         "# ====================================================================",
-        "# sched_power.toml : feed points, written by scripts/power_sources.py",
+        f"# {os.path.basename(sys.argv[2])} : feed points, written by scripts/power_sources.py",
         "# ====================================================================",
         "# Generated from the final DEF; do not edit by hand.",
         "[power]",
