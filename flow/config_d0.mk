@@ -14,7 +14,7 @@ include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config_b0.mk
 # Fixed after the trial route (runs/36_d0_trial.rst). Channels keep 17
 # rows (64.26 um), since the trial's channels already ran over their
 # horizontal capacity at that height, and the width is cut to stay
-# within 90 % of A0's die: 1610.88 x 1247.40 um = 2,009,392 um2.
+# within 90 % of A0's die: 1610.88 x 1247.40 um = 2,009,412 um2.
 export DIE_AREA             = 0.00 0.00 1610.88 1247.40
 export CORE_AREA            = 10.08 11.34 1600.80 1236.06
 export SCHED_UTILIZATION    = 0.68

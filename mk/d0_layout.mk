@@ -22,6 +22,7 @@ D0_MAKE = $(MAKE) --no-print-directory \
     FLOW_CONFIG=$(D0_FLOW_CONFIG) \
     FLOW_FILES='$(D0_FLOW_FILES)' \
     RTL_FILES='$(D0_RTL_FILES)' \
+    CLOCK_MACROS=1 \
     CTS_MAX_SKEW=$(D0_CTS_MAX_SKEW) CTS_MAX_SLEW=$(D0_CTS_MAX_SLEW)
 
 D0_RESULTS := $(D0_BUILD)/results/ihp-sg13g2/$(DESIGN)/base

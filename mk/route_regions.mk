@@ -75,3 +75,11 @@ route-regions-fault:
 	grep -q "route.guide line $$(cat $(ROUTE_FAULT_DIR)/line): can't parse guide" $(ROUTE_FAULT_DIR)/run.log
 	test ! -e $(ROUTE_FAULT_DIR)/out/route_regions.txt
 	echo 'the region measure stopped at the corrupted guide line'
+
+# ====================================================================
+# D0 trial outline
+# ====================================================================
+.PHONY: d0-trial-route-regions
+
+d0-trial-route-regions:
+	$(call route-regions-of,D0-trial,d0_trial,build/d0/trial)
