@@ -40,6 +40,9 @@ set apb_chain         11
 set bank_master       RM_IHPSG13_1P_256x64_c2_bm_bist
 set signal_layers     {Metal1 Metal2 Metal3 Metal4 Metal5}
 set pin_layers        {Metal2 Metal3 Metal4 Metal5}
+set aspect_range      {1.25 1.35}
+set row_height        3.78
+set track_pitch       0.42
 set spare_recipe {
   sg13g2_nand2_1    2
   sg13g2_nor2_1     2
@@ -219,6 +222,15 @@ if { $spare_gates } {
   lappend spare_recipe sg13g2_slgcp_1 1
 }
 
+# An unset or unread channel figure fails every channel and pin rule.
+set min_channel [setting SCHED_MIN_CHANNEL]
+if { ![string is double -strict $min_channel] } {
+  if { $min_channel != "" } {
+    verdict 0 settings "SCHED_MIN_CHANNEL '$min_channel' is not a number"
+  }
+  set min_channel Inf
+}
+
 # ------------------------------------------------------------------
 # Reference layout
 # ------------------------------------------------------------------
@@ -309,6 +321,7 @@ if { $reference_def != "" } {
 # Utilization at the floorplan
 # ------------------------------------------------------------------
 load_def $::env(CHECK_FLOORPLAN_DEF)
+set floorplan_outline [list [box_text [$::block getDieArea]] [box_text [$::block getCoreArea]]]
 set floorplan_area [cell_area [std_cells]]
 set floorplan_free [free_area]
 set floorplan_util [expr { 100.0 * $floorplan_area * (1.0 + $spare_share) / $floorplan_free }]
@@ -426,6 +439,80 @@ dict for { slice pair } $banks {
 verdict [expr { [dict size $banks] == 4 && $wrong == {} }] macro-orientation \
   "[dict size $banks] slices [lrange $wrong 0 3]"
 
+# channels between the banks of each slice
+set row_units [expr { round($row_height * $dbu) }]
+set track_units [expr { round($track_pitch * $dbu) }]
+set narrow {}
+set lowest Inf
+foreach slice [lsort [dict keys $banks]] {
+  set pair [dict get $banks $slice]
+  if { ![dict exists $pair a] || ![dict exists $pair b] } {
+    lappend narrow "slice $slice incomplete"
+    continue
+  }
+  set height [expr { [[[dict get $pair a] getBBox] yMin] - [[[dict get $pair b] getBBox] yMax] }]
+  set lowest [expr { min($lowest, [um $height]) }]
+  puts [format "      channel  slice %s %8.2f um %4d rows %5d Metal3 tracks" $slice [um $height] \
+    [expr { $height / $row_units }] [expr { $height / $track_units }]]
+  if { [um $height] < $min_channel } {
+    lappend narrow [format "slice %s %.2f um" $slice [um $height]]
+  }
+}
+verdict [expr { [dict size $banks] == 4 && $narrow == {} }] channels \
+  [format "%d slices, lowest %.2f um, at least %s um %s" [dict size $banks] $lowest $min_channel \
+    [lrange $narrow 0 3]]
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+lassign [box_um [$::block getDieArea]] x1 y1 x2 y2
+set die_width [expr { $x2 - $x1 }]
+set die_height [expr { $y2 - $y1 }]
+lassign [box_um [$::block getCoreArea]] x1 y1 x2 y2
+set core_width [expr { $x2 - $x1 }]
+set core_height [expr { $y2 - $y1 }]
+set aspect [expr { $die_height > 0 ? $die_width / $die_height : 0.0 }]
+lassign $aspect_range aspect_low aspect_high
+set outline_faults {}
+if { $aspect < $aspect_low || $aspect > $aspect_high } {
+  lappend outline_faults [format "aspect %.3f outside %s to %s" $aspect $aspect_low $aspect_high]
+}
+
+# Both DEFs must hold DIE_AREA and CORE_AREA to the database unit. A
+# figure finer than the database unit is refused, since no DEF can
+# hold it.
+set wanted_outline {}
+foreach name {DIE_AREA CORE_AREA} {
+  set figures {}
+  if { [dict exists $settings $name] } {
+    set figures [regexp -all -inline {\S+} [dict get $settings $name]]
+  }
+  set box {}
+  foreach figure $figures {
+    if { [string is double -strict $figure] && abs($figure * $dbu - round($figure * $dbu)) < 1e-6 } {
+      lappend box [expr { round($figure * $dbu) }]
+    }
+  }
+  if { $figures == {} } {
+    lappend outline_faults "$name is empty"
+  } elseif { [llength $box] != 4 || [llength $figures] != 4 } {
+    lappend outline_faults "$name '$figures' is not four figures on the database grid"
+  }
+  lappend wanted_outline [join $box]
+}
+set placed_outline [list [box_text [$::block getDieArea]] [box_text [$::block getCoreArea]]]
+foreach def {floorplan placed} outline [list $floorplan_outline $placed_outline] {
+  foreach kind {die core} name {DIE_AREA CORE_AREA} have $outline want $wanted_outline {
+    if { [llength $want] == 4 && $have != $want } {
+      lappend outline_faults "$def $kind $have against $name $want"
+    }
+  }
+}
+verdict [expr { $outline_faults == {} }] outline \
+  [format "die %.2f x %.2f um (%.0f um2), core %.2f x %.2f um (%.0f um2), aspect %.3f (%s to %s) %s" \
+    $die_width $die_height [expr { $die_width * $die_height }] $core_width $core_height \
+    [expr { $core_width * $core_height }] $aspect $aspect_low $aspect_high [lrange $outline_faults 0 4]]
+
 # ------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------
@@ -467,7 +554,7 @@ foreach bterm [$::block getBTerms] {
         lappend misplaced "$name not on the $edge edge"
       } elseif { [lsearch $pin_layers $layer] < 0 } {
         lappend misplaced "$name on $layer"
-      } elseif { $edge == "north" && $x1 < $column_x2 } {
+      } elseif { ($edge == "north" || $edge == "south") && $x1 < $column_x2 } {
         lappend misplaced "$name west of the column"
       } elseif { $edge == "west" && abs(($y1 + $y2) / 2 - ($die_y1 + $die_y2) / 2) > ($die_y2 - $die_y1) / 6 } {
         lappend misplaced "$name off mid height"
@@ -477,6 +564,56 @@ foreach bterm [$::block getBTerms] {
 }
 verdict [expr { $checked > 0 && $misplaced == {} }] pin-sides \
   "$checked ports, [llength $misplaced] misplaced [lrange $misplaced 0 3]"
+
+# pins over macros
+# A pin is over a macro when its centre lies inside the macro's span
+# along the edge and the macro is nearer that edge than a channel. The
+# test is made in database units and on the centre, because the first
+# east pin (path_data[0]) of every revision sits on the track of the
+# path queue's top edge, half its width over the macro's outline, and
+# is routed clear of it.
+set die [$::block getDieArea]
+set channel_units [expr { $min_channel * $dbu }]
+set over {}
+set signal_pins 0
+foreach bterm [$::block getBTerms] {
+  set sig [[$bterm getNet] getSigType]
+  if { $sig == "POWER" || $sig == "GROUND" } {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      incr signal_pins
+      if { [$box yMax] == [$die yMax] } {
+        set edge north
+      } elseif { [$box yMin] == [$die yMin] } {
+        set edge south
+      } elseif { [$box xMax] == [$die xMax] } {
+        set edge east
+      } elseif { [$box xMin] == [$die xMin] } {
+        set edge west
+      } else {
+        continue
+      }
+      lassign [expr { $edge == "north" || $edge == "south" ? {xMin xMax} : {yMin yMax} }] low high
+      set twice_centre [expr { [$box $low] + [$box $high] }]
+      foreach inst $macros {
+        set macro [$inst getBBox]
+        switch $edge {
+          north { set gap [expr { [$die yMax] - [$macro yMax] }] }
+          south { set gap [expr { [$macro yMin] - [$die yMin] }] }
+          east  { set gap [expr { [$die xMax] - [$macro xMax] }] }
+          west  { set gap [expr { [$macro xMin] - [$die xMin] }] }
+        }
+        if { $gap < $channel_units && $twice_centre > 2 * [$macro $low] && $twice_centre < 2 * [$macro $high] } {
+          lappend over "[$bterm getName] over [$inst getName]"
+        }
+      }
+    }
+  }
+}
+verdict [expr { $signal_pins > 0 && [llength $macros] > 0 && $over == {} }] pins-over-macros \
+  "$signal_pins signal pins, [llength $over] over a macro within $min_channel um of their edge [lrange $over 0 3]"
 
 # supply pins on TopMetal1, nothing on TopMetal2
 set supply_layers {}
