@@ -9,8 +9,9 @@ Gislaved-SCHED design review
 The plan was reviewed against the requirements before the RTL, by working
 concrete cases through it. A second review added cases R-1 to R-3. The B0
 power revision was reviewed in the same way before its design, which added
-DR-9 to DR-12, and the C0 speed grade before its speed patch, which added
-DR-13 to DR-15. Each row below gives the failing case, its severity, the fix
+DR-9 to DR-12, the C0 speed grade before its speed patch, which added DR-13
+to DR-15, and the D0 compact outline, which added DR-16 to DR-19. Each row
+below gives the failing case, its severity, the fix
 now in the specification, and the bench run or layout run that covers it.
 Bench runs are named by their plusargs (``test=NAME``).
 
@@ -217,3 +218,54 @@ Bench runs are named by their plusargs (``test=NAME``).
        ``make c0-proof`` and its failing case ``make c0-proof-fault``, the
        A1 bench's ``test=workload`` and ``test=window`` runs on C0's RTL
        and netlist
+   * - DR-16
+     - The D0 limits bound the die area but not the outline that D0 fixes.
+       A later build that re-derives 48 um channels has a core 963.3 + 4 x
+       48 = 1,155 um tall and a die of about 1,707 x 1,177 um (2,009,139
+       um2). It meets the area goal at an aspect ratio of 1.45 to 1, while
+       the die, the pin table and the feed points no longer match the
+       integration notes.
+     - Medium, the outline departs from the integration notes
+     - Once D0's outline is fixed at its first global route without
+       overflow, the floorplan takes D0's die and core as fixed figures and
+       derives nothing from the netlist. The floorplan check holds both
+       DEFs to them and the die to an aspect ratio of 1.25 to 1.35.
+     - The outline rule of ``make d0-check-floorplan`` and its failing case
+       in ``make d0-check-floorplan-fault`` (the outline above), and the
+       integration notes' D0 outline against the DEF's, which ``make
+       d0-outline-notes`` is to compare
+   * - DR-17
+     - D0's channel height left out the rows between A0's core and its bank
+       column. By the formula, A0's core of 1,292.76 um gives channels of
+       (1,292.76 - 963.32) / 4 = 82.36 um, not the 79.38 um laid out, so the
+       column takes about 11.9 um that the formula omits.
+     - Low, a wrong channel figure
+     - The channel height is taken from the placed bank edges, rounded to
+       rows. D0 keeps 17-row channels (64.26 um, 153 Metal3 tracks) rather
+       than the plan's 16, because the trial's channels already ran over
+       their adjusted horizontal capacity at that height.
+     - D0's trial placement and global route with each channel's usage and
+       overflow (run 36), and the channel rule of ``make
+       d0-check-floorplan`` (height, rows and tracks of each slice)
+   * - DR-18
+     - The D0 pin row moved the APB clock and reset to the south edge. A pin
+       table made from it brings the APB clock in about 1.2 mm from its
+       loads.
+     - Low, a longer APB clock tree
+     - ``clk_apb`` and ``rst_apb_n`` stay on the north edge, and
+       ``clk_core``, ``rst_core_n`` and the scan ports on the south edge.
+     - The pin sides rule of ``make d0-check-floorplan``, D0's APB clock
+       report (``make d0-clock-report``)
+   * - DR-19
+     - Scaling the pins to the shorter edges puts north and south pins over
+       the bank column, where Metal1 to Metal4 are blocked. A pin at x = 870
+       um scaled by 1,616 / 1,697.76 lands at 828 um, over a bank.
+     - Low, pins that cannot be routed straight in
+     - North and south pins are placed from the column's east edge within
+       the narrower span and are not scaled. ``scripts/d0_pins.py`` keeps
+       the x of pins within 400 um of the column and moves the others with
+       the die's east edge. The floorplan check fails on a pin over a macro
+       and on a north or south pin west of the column.
+     - The pins over macros rule of ``make d0-check-floorplan`` and its
+       failing case in ``make d0-check-floorplan-fault`` (``apb_wdata[30]``
+       moved to x = 828 um)

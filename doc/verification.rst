@@ -437,7 +437,8 @@ message and put that slice's channel tap on the edge of the bank below. By
 the script's text, which was read and not run for these, a channel narrower
 or wider than planned, the two banks of a slice apart and a slice moved out
 of the column are not caught either. The floorplan check holds the order
-and orientation of the banks and the count of macros, but not the rest.
+and orientation of the banks, the count of macros and each channel's
+minimum height (section 10), but not the rest.
 FLW 81 cannot fire, because each branch of the spine has exactly four loads
 once there are four slices. FLW 82 depends on where the gated registers are
 placed, not on the floorplan, and no case reaches it. With the registers of
@@ -563,3 +564,53 @@ copy only where its enable, test input and clock come from the original's
 nets through buffers, inverter pairs and delay cells, and the equivalence
 checker then proves the folded netlist.
 
+10. D0
+======
+
+D0 has no reference layout, because its outline is its own. ``make
+d0-check-floorplan`` runs the floorplan check on D0's floorplan and placed
+DEFs with D0's configuration. Three rules were added to the check for D0
+and one was extended, and all of them run on every revision:
+
+* ``outline`` holds the die and core of both DEFs to ``DIE_AREA`` and
+  ``CORE_AREA`` in database units and the die's aspect ratio to 1.25 to
+  1.35, and fails when either setting is empty.
+* ``channels`` lists the channel between bank B and bank A of each slice in
+  microns, rows and Metal3 tracks, and fails under ``SCHED_MIN_CHANNEL``.
+* ``pin-sides`` holds south pins east of the bank column, as it holds north
+  pins.
+* ``pins-over-macros`` fails on a signal pin whose centre lies within a
+  macro's span along its edge, where the macro is nearer that edge than
+  ``SCHED_MIN_CHANNEL``. The first east pin (``path_data[0]``) of every
+  revision lies on the track of the path queue's top edge and is not taken
+  as over it.
+
+The new rules gave the results in the table below on the DEFs of release
+1.6 and on D0's committed layout through placement.
+
+.. table:: Floorplan check, D0 rules
+
+   ========  =====================  ======  ==================  ===============
+   Revision  Die (um)               Aspect  Each channel        Pins over
+                                                                macros
+   ========  =====================  ======  ==================  ===============
+   A0        1697.76 x 1315.44      1.291   79.38 um, 21 rows,  0 of 213
+                                            189 tracks
+   B0        1697.76 x 1315.44      1.291   79.38 um, 21 rows,  0 of 213
+                                            189 tracks
+   C0        1697.76 x 1315.44      1.291   79.38 um, 21 rows,  0 of 213
+                                            189 tracks
+   D0        1610.88 x 1247.40      1.291   64.26 um, 17 rows,  0 of 213
+                                            153 tracks
+   ========  =====================  ======  ==================  ===============
+
+``make d0-check-floorplan-fault`` passes only when the check fails on each of
+two copies with the named rule. The first holds both DEFs in the outline of
+a build that re-derives 48 um channels, a die of 1707.00 x 1177.00 um and a
+core of 1686.72 x 1156.68 um (``tests/cases/outline_bad``), and fails on
+``outline``. The second moves ``apb_wdata[30]`` to x = 828 um, over bank A of
+slice 0, in the placed DEF (``tests/cases/pin_bad``), and fails on
+``pins-over-macros``. A copy with ``scan_in[10]`` moved to the same x on the
+south edge failed on ``pin-sides`` and ``pins-over-macros``. D0's
+configuration with ``DIE_AREA`` empty failed on ``outline``, and with
+``SCHED_MIN_CHANNEL`` at 70 um on ``channels``.
