@@ -221,11 +221,12 @@ early: $(PLACED_DEF)
 power-sources: $(FINAL_DIR)/$(DESIGN).def
 	python3 scripts/power_sources.py $< signoff/sched_power.toml
 
-# Whole sign-off of A0, A1, B0 and C0 from the committed files, with the
-# project's own checks. The A1 respin is built on the routed A0 layout,
-# B0 from its own RTL in build/b0 and C0 from its own in build/c0. The
-# layouts of A0, A1 and B0 must equal release 1.3's. SIGNOFF_FLAGS may
-# add --record or --release.
+# Whole sign-off of A0, A1, B0, C0 and D0 from the committed files, with
+# the project's own checks. The A1 respin is built on the routed A0
+# layout, B0 from its own RTL in build/b0, C0 from its own in build/c0
+# and D0 from B0's RTL in build/d0. The layouts of A0, A1 and B0 must
+# equal release 1.3's, and C0's release 1.5's. SIGNOFF_FLAGS may add
+# --record or --release.
 SIGNOFF_FLAGS ?=
 
 signoff: gds power-sources clock-report check-floorplan xcheck xcheck-fault
@@ -243,14 +244,20 @@ signoff: gds power-sources clock-report check-floorplan xcheck xcheck-fault
 	$(MAKE) --no-print-directory c0-clock-report c0-check-floorplan c0-check-floorplan-fault c0-power-sources \
 	    c0-scan-shift c0-xcheck-netlist c0-equiv c0-fold-fault views-c0
 	$(MAKE) --no-print-directory release-defs release-defs-fault
+	$(MAKE) --no-print-directory d0-trial-grt d0-trial-route-regions a0-route-regions d0-route-regions route-regions-fault
+	$(MAKE) --no-print-directory d0-gds d0-clock-report d0-check-floorplan d0-check-floorplan-fault \
+	    d0-power-sources d0-power-sources-fault d0-pins-table d0-pins-table-fault d0-outline-notes \
+	    d0-outline-notes-fault d0-scan-shift d0-xcheck-netlist d0-equiv views-d0
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(LATE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	signoff run signoff/$(DESIGN)_a1.toml -j $(LATE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_a1 || status=1; \
 	signoff run signoff/$(DESIGN)_b0.toml -j $(LATE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_b0 || status=1; \
 	signoff run signoff/$(DESIGN)_c0.toml -j $(LATE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_c0 || status=1; \
+	signoff run signoff/$(DESIGN)_d0.toml -j $(LATE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_d0 || status=1; \
 	$(MAKE) --no-print-directory views-compare-all views-compare-fault power-breakdown power-breakdown-fault \
 	    b0-power-breakdown power-compare c0-power-breakdown c0-power-breakdown-fault c0-power-compare \
-	    c0-first-timing-routed c0-timing-classes flow-drop flow-drop-fault || status=1; \
+	    c0-first-timing-routed c0-timing-classes d0-power-breakdown d0-power-compare \
+	    flow-drop flow-drop-fault || status=1; \
 	exit $$status
 
 ci: equiv early check-floorplan xcheck xcheck-fault a1-rtl b0-rtl c0-rtl
@@ -259,6 +266,9 @@ ci: equiv early check-floorplan xcheck xcheck-fault a1-rtl b0-rtl c0-rtl
 	signoff run signoff/$(DESIGN)_a1.toml --only lock,design,bench --out build/signoff/ci_a1
 	signoff run signoff/$(DESIGN)_b0.toml --only lock,design,bench --out build/signoff/ci_b0
 	signoff run signoff/$(DESIGN)_c0.toml --only lock,design,bench --out build/signoff/ci_c0
+	signoff run signoff/$(DESIGN)_d0.toml --only lock,design --out build/signoff/ci_d0
+	$(MAKE) --no-print-directory d0-check-floorplan d0-check-floorplan-fault
+	signoff run signoff/$(DESIGN)_d0.toml --early build/d0/$(DESIGN)/place/$(DESIGN).def --out build/signoff/ci_d0_early
 
 # Hand-off views, added checks and the A1 respin
 include $(wildcard mk/*.mk eco/*.mk)

@@ -74,13 +74,13 @@ d0-pins-table-fault: b0-pins
 # ====================================================================
 # The notes' D0 die and core, in um, must equal the final DEF's.
 d0-outline-notes: d0-final
-	python3 scripts/d0_outline_notes.py doc/integration.rst $(D0_BUILD)/final/$(DESIGN).def
+	python3 scripts/d0_outline_notes.py doc/integration.rst $(D0_BUILD)/final/$(DESIGN).def $(D0_FLOW_CONFIG)
 
 d0-outline-notes-fault: d0-final
 	mkdir -p $(D0_CHECK_DIR)/notes_fault
 	sed 's/1610\.88/1616.16/g' doc/integration.rst > $(D0_CHECK_DIR)/notes_fault/integration.rst
 	if python3 scripts/d0_outline_notes.py $(D0_CHECK_DIR)/notes_fault/integration.rst \
-	    $(D0_BUILD)/final/$(DESIGN).def > $(D0_CHECK_DIR)/notes_fault/check.log 2>&1; then \
+	    $(D0_BUILD)/final/$(DESIGN).def $(D0_FLOW_CONFIG) > $(D0_CHECK_DIR)/notes_fault/check.log 2>&1; then \
 	    echo 'the outline check passed notes with another die'; exit 1; fi
 	grep '^OUTLINE FAIL' $(D0_CHECK_DIR)/notes_fault/check.log
 	echo 'the outline check caught notes with another die'

@@ -12,19 +12,29 @@ DROP_NETS    := VDD 1.2 VSS 0.0
 # Filled database and configuration of each revision, and the suffix of
 # its sign-off folder. The release build's sign-off folders are named
 # rel_sched*, so DROP_SIGNOFF may point there.
-DROP_REVISIONS := a0 a1 b0 c0
+DROP_REVISIONS := a0 a1 b0 c0 d0
 DROP_FILL_a0   = $(DROP_BUILD)/$(DESIGN)/results/ihp-sg13g2/$(DESIGN)/base
 DROP_FILL_a1   = $(DROP_BUILD)/a1/flow/results/ihp-sg13g2/$(DESIGN)/eco_a1
 DROP_FILL_b0   = $(DROP_BUILD)/b0/$(DESIGN)/results/ihp-sg13g2/$(DESIGN)/base
 DROP_FILL_c0   = $(DROP_BUILD)/c0/$(DESIGN)/results/ihp-sg13g2/$(DESIGN)/base
+DROP_FILL_d0   = $(DROP_BUILD)/d0/$(DESIGN)/results/ihp-sg13g2/$(DESIGN)/base
 DROP_CONFIG_a0 := flow/config.mk
 DROP_CONFIG_a1 := flow/config.mk
 DROP_CONFIG_b0 := flow/config_b0.mk
 DROP_CONFIG_c0 := flow/config_c0.mk
+DROP_CONFIG_d0 := flow/config_d0.mk
 DROP_SUFFIX_a0 :=
 DROP_SUFFIX_a1 := _a1
 DROP_SUFFIX_b0 := _b0
 DROP_SUFFIX_c0 := _c0
+DROP_SUFFIX_d0 := _d0
+
+# Feed points of each revision. D0's grid is fitted to its own outline.
+DROP_POWER_a0  := signoff/$(DESIGN)_power.toml
+DROP_POWER_a1  := signoff/$(DESIGN)_power.toml
+DROP_POWER_b0  := signoff/$(DESIGN)_power.toml
+DROP_POWER_c0  := signoff/$(DESIGN)_power.toml
+DROP_POWER_d0  := signoff/$(DESIGN)_d0_power.toml
 
 # The workload's power is the sign-off's: typical cells, its own macro
 # views, parasitics, port loads and pin activity.
@@ -64,7 +74,7 @@ define drop-workload
 	    DROP_PORTS=$(DROP_SIGNOFF)$(DROP_SUFFIX_$(1))/power/ports.sdc \
 	    DROP_ACTIVITY=$(DROP_SIGNOFF)$(DROP_SUFFIX_$(1))/activity/activity.tcl \
 	    DROP_NETS="$(DROP_NETS)" TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
-	    SCHED_POWER_SOURCES=$(abspath signoff/$(DESIGN)_power.toml) SCHED_DROP_DIR=$(DROP_DIR)/$(1)/workload \
+	    SCHED_POWER_SOURCES=$(abspath $(DROP_POWER_$(1))) SCHED_DROP_DIR=$(DROP_DIR)/$(1)/workload \
 	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/power/workload_drop.tcl \
 	    > $(DROP_DIR)/$(1)/workload.log 2>&1 || { tail -20 $(DROP_DIR)/$(1)/workload.log; exit 1; }
 	grep -q '^DROP DONE' $(DROP_DIR)/$(1)/workload.log || { tail -20 $(DROP_DIR)/$(1)/workload.log; exit 1; }

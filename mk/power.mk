@@ -1,10 +1,10 @@
 # ====================================================================
-# power.mk : workload power breakdown of the routed A0, B0 and C0
+# power.mk : workload power breakdown of the routed A0, B0, C0 and D0
 # ====================================================================
 
 .PHONY: power-breakdown power-breakdown-fault power-inputs power-enables power-analysis \
         b0-power-breakdown b0-power-breakdown-fault power-compare power-compare-fault \
-        c0-power-breakdown c0-power-breakdown-fault c0-power-compare
+        c0-power-breakdown c0-power-breakdown-fault c0-power-compare d0-power-breakdown d0-power-compare
 
 POWER_DIR     ?= build/power
 POWER_BUILD   ?= $(BUILD)
@@ -100,7 +100,13 @@ c0-power-breakdown: POWER_SIGNOFF = build/signoff/$(DESIGN)_c0
 c0-power-breakdown: POWER_DESIGN  = $(C0_SRC)/design.json
 c0-power-breakdown: POWER_PERIOD  = 6.25
 
-power-breakdown b0-power-breakdown c0-power-breakdown:
+# D0 is B0's RTL in its own layout
+d0-power-breakdown: POWER_DIR     = build/power_d0
+d0-power-breakdown: POWER_BUILD   = $(D0_BUILD)
+d0-power-breakdown: POWER_SIGNOFF = build/signoff/$(DESIGN)_d0
+d0-power-breakdown: POWER_DESIGN  = $(B0_SRC)/design.json
+
+power-breakdown b0-power-breakdown c0-power-breakdown d0-power-breakdown:
 	$(POWER_RUN) power-inputs
 	rm -rf $(POWER_DIR) && mkdir -p $(POWER_ENABLES)
 	$(POWER_RUN) power-enables power-analysis
@@ -185,3 +191,8 @@ power-compare-fault:
 c0-power-compare:
 	$(MAKE) --no-print-directory power-compare POWER_BEFORE=build/power_b0 POWER_AFTER=build/power_c0 \
 	    POWER_LABELS='B0 C0' POWER_COMPARE=build/power_compare_c0
+
+# B0 and D0 side by side: the same RTL in two outlines
+d0-power-compare:
+	$(MAKE) --no-print-directory power-compare POWER_BEFORE=build/power_b0 POWER_AFTER=build/power_d0 \
+	    POWER_LABELS='B0 D0' POWER_COMPARE=build/power_compare_d0

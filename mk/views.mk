@@ -1,8 +1,8 @@
 # ====================================================================
-# views.mk : hand-off views of the A0, A1, B0 and C0 layouts
+# views.mk : hand-off views of the A0, A1, B0, C0 and D0 layouts
 # ====================================================================
 
-.PHONY: views views-a0 views-a1 views-b0 views-c0 views-fault view-files view-faults
+.PHONY: views views-a0 views-a1 views-b0 views-c0 views-d0 views-fault view-files view-faults
 
 VIEWS_DIR := build/views
 
@@ -17,6 +17,8 @@ VIEWS_B0_SOURCE   ?= build/b0/$(DESIGN)
 VIEWS_B0_DATABASE ?= $(VIEWS_B0_SOURCE)/results/ihp-sg13g2/$(DESIGN)/base/6_final.odb
 VIEWS_C0_SOURCE   ?= build/c0/$(DESIGN)
 VIEWS_C0_DATABASE ?= $(VIEWS_C0_SOURCE)/results/ihp-sg13g2/$(DESIGN)/base/6_final.odb
+VIEWS_D0_SOURCE   ?= build/d0/$(DESIGN)
+VIEWS_D0_DATABASE ?= $(VIEWS_D0_SOURCE)/results/ihp-sg13g2/$(DESIGN)/base/6_final.odb
 
 views: views-a0 views-a1
 
@@ -37,6 +39,10 @@ views-b0:
 views-c0:
 	$(MAKE) --no-print-directory view-files VIEW_REVISION=c0 FUNC_SDC=$(C0_SDC) \
 	    VIEW_SOURCE=$(VIEWS_C0_SOURCE) VIEW_DATABASE=$(VIEWS_C0_DATABASE)
+
+views-d0:
+	$(MAKE) --no-print-directory view-files VIEW_REVISION=d0 \
+	    VIEW_SOURCE=$(VIEWS_D0_SOURCE) VIEW_DATABASE=$(VIEWS_D0_DATABASE)
 
 # ====================================================================
 # Corners and modes
@@ -263,6 +269,7 @@ VIEWS_A0_SIGNOFF  ?= $(VIEWS_SIGNOFF_DIR)
 VIEWS_A1_SIGNOFF  ?= build/signoff/$(DESIGN)_a1
 VIEWS_B0_SIGNOFF  ?= build/signoff/$(DESIGN)_b0
 VIEWS_C0_SIGNOFF  ?= build/signoff/$(DESIGN)_c0
+VIEWS_D0_SIGNOFF  ?= build/signoff/$(DESIGN)_d0
 VIEW_PORT_CLOCKS  := trk_* clk_core path_* clk_core apb_* clk_apb
 VIEW_COMPARED     := slow_1p08V_125C fast_1p32V_m40C
 
@@ -283,6 +290,7 @@ endef
 $(eval $(call views-compare-revision,a0,A0))
 $(eval $(call views-compare-revision,a1,A1))
 $(eval $(call views-compare-revision,b0,B0))
+$(eval $(call views-compare-revision,d0,D0))
 
 views-compare-c0: views-c0
 	$(MAKE) --no-print-directory view-compare VIEW_REVISION=c0 FUNC_SDC=$(C0_SDC) VIEW_SOURCE=$(VIEWS_C0_SOURCE) \
@@ -291,7 +299,7 @@ views-compare-c0: views-c0
 # Every revision is compared, and the first failure does not stop the others
 views-compare-all:
 	status=0; \
-	for revision in a0 a1 b0 c0; do $(MAKE) --no-print-directory views-compare-$$revision || status=1; done; \
+	for revision in a0 a1 b0 c0 d0; do $(MAKE) --no-print-directory views-compare-$$revision || status=1; done; \
 	exit $$status
 
 views-compare-fault: views-compare
