@@ -39,3 +39,21 @@ export IO_CONSTRAINTS       = $(FLOW_DIR)/d0/pins.tcl
 # ------------------------------------------------------------------
 # A0 placed at a density of six points over its utilization.
 export PLACE_DENSITY        = 0.74
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+# Spare flops farther than this from their gate move beside it before
+# the tree is built. On D0's placement six of the 174 spare flops stood
+# 39.7 to 46 um from their gates, and two of them, in the channel
+# between the age and queue macros, kept the flops' skew at 0.102 ns.
+# A reach of 20 um moved 83 flops and made the gated trees 0.3 ns later
+# (runs/37_d0_layout.rst).
+export PRE_CTS_TCL            = $(FLOW_DIR)/d0/clock_tree.tcl
+export SCHED_SPARE_FLOP_REACH = 38
+
+# ------------------------------------------------------------------
+# Final report
+# ------------------------------------------------------------------
+# The drop analysis feeds D0's grid at its own crossings.
+export SCHED_POWER_SOURCES  = $(ROOT_DIR)/signoff/sched_d0_power.toml
