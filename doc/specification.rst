@@ -867,3 +867,101 @@ macros and one TopMetal1 strap. C0 keeps A0's strip of 52.32 um
 places. C0's utilization in that outline is its own figure, 57.14% with spares at its floorplan (run 29); the
 floorplan check refuses a core fuller than 60%, two points below the
 placer's density of 62%.
+
+17. D0 compact outline
+======================
+
+D0 is a full-layer derivative for die cost. Its RTL is B0's exactly, as
+``make b0-rtl`` writes it, so its function is A1's and it keeps B0's clock
+gates, spare gates and clock tree scheme at 140 MHz. Its outline is at most
+90% of A0's die, 2,009,971 um2 against 2,233,301 um2. It is judged by
+``signoff/sched_d0.toml``, which takes ``signoff/sched_d0.limits.toml``:
+A0's limits with that die goal and B0's power goal of 23.0 mW. Its
+constraints, port budgets, modes and bench are A0's and B0's, and its layout
+configuration (``flow/config_d0.mk``) is B0's with the changes of this
+section.
+
+17.1 Outline
+------------
+
+The macros, their keep-outs and the seams keep their area, so the whole
+saving comes out of the standard-cell region. The outline was derived from
+the routing demand of a trial outline (run 36) and fixed at D0's first
+global route with no overflow. The floorplan script takes the die and core
+as fixed figures, and with the west strip fixed at A0's width it derives
+nothing from the netlist. The resulting outline is given in the table
+below.
+
+.. table:: D0 outline
+
+   ================================  ===========================  ===========================
+   Item                              A0                           D0
+   ================================  ===========================  ===========================
+   Die                               1,697.76 x 1,315.44 um       1,610.88 x 1,247.40 um
+   Die area                          2,233,301 um2                2,009,412 um2
+   Aspect ratio                      1.291                        1.291
+   Core                              1,677.60 x 1,292.76 um       1,590.72 x 1,224.72 um
+   Utilization at the floorplan      56.02%                       67.70%
+   Channel height, rows              79.38 um, 21                 64.26 um, 17
+   Metal3 tracks across a channel    189                          153
+   West strip                        52.32 um                     52.32 um
+   East of the column                840.80 um                    753.92 um
+   East corridor                     none                         14.40 um
+   ================================  ===========================  ===========================
+
+The channels keep 17 rows rather than the 16 of the first estimate, since
+the trial's channels already ran their Metal3 at 78 to 79% at that height,
+and the saving comes from the width, which takes the largest core on the
+site grid within the goal. The age and queue macros stand 14.40 um west of
+the core's east edge, with their keep-outs to that edge, so that the wires
+that pass them along the edge have a corridor free of cells. The floorplan
+check holds the die and core to the configuration, the aspect ratio to 1.25
+to 1.35 and every channel to at least 40 um.
+
+17.2 Pins
+---------
+
+D0's pin table (``flow/d0/pins.tcl``) is written by ``scripts/d0_pins.py``
+from A0's pins and D0's floorplan and placed at the floorplan, ahead of the
+cells. Every pin keeps A0's edge, layer and order, as the table below gives.
+
+.. table:: D0 pins by edge
+
+   ========  =====  ===================================  ================  =================================
+   Edge      Pins   Ports                                Layers            D0 span
+   ========  =====  ===================================  ================  =================================
+   West      66     ``trk_*``                            Metal3            y = 564.48 to 682.92 um
+   East      35     ``path_*``                           Metal3            y = 589.68 to 618.24 um
+   North     84     ``apb_*``, ``clk_apb``,              Metal2, Metal4    x = 857.76 to 1,590.72 um
+                    ``rst_apb_n``
+   South     28     ``scan_*``, ``clk_core``,            Metal2, Metal4    x = 857.76 to 1,056.48 um
+                    ``rst_core_n``
+   ========  =====  ===================================  ================  =================================
+
+West pins keep their distance from mid height and east pins their distance
+from the path queue macro's top edge. North and south pins are placed from
+the bank column's east edge and not scaled: those within 400 um of the
+column keep A0's x, and the others keep their distance from the die's east
+edge. The floorplan check fails on a pin whose centre lies over a macro
+that is closer to the pin's edge than 40 um.
+
+17.3 Grid and feed points
+-------------------------
+
+The grid keeps A0's layers, widths and pitches (section 12), fitted to the
+outline, which gives 45 TopMetal1 straps against A0's 48. The feed points
+are the crossings of those straps with the chip's assumed TopMetal2 straps
+(a pitch of 75.6 um, ``VDD`` from 18.9 um and ``VSS`` from 56.7 um above
+the die's lower edge), 720 in all, in ``signoff/sched_d0_power.toml``,
+which ``scripts/power_sources.py`` writes from D0's final DEF.
+
+17.4 Clock tree
+---------------
+
+D0 builds B0's tree (section 15.5) with one step ahead of it
+(``flow/d0/clock_tree.tcl``). A spare flop that stands more than 38 um from
+its cluster's gate is moved beside the gate, and the placement legalized,
+before the tree is built. Without it, two flops of a cluster in the channel
+between the age and queue macros stood 37 and 45 um from their gate and
+arrived 0.012 ns after the trim's window, which left the flops' skew at
+0.102 ns (run 37).
