@@ -52,6 +52,11 @@ export PLACE_DENSITY        = 0.74
 export PRE_CTS_TCL            = $(FLOW_DIR)/d0/clock_tree.tcl
 export SCHED_SPARE_FLOP_REACH = 38
 
+# The APB tap stands at the clk_apb pin, as in C0. At the centroid of its
+# registers the APB flops reached 0.490 to 0.502 ns, over the 0.5 ns of
+# the APB clock's insertion, and at the pin 0.439 to 0.451 ns (run 37).
+export SCHED_APB_TAP_AT_PIN   = 1
+
 # ------------------------------------------------------------------
 # Final report
 # ------------------------------------------------------------------
