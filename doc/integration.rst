@@ -13,6 +13,8 @@ Gislaved-SCHED integration notes
 single-port SRAM macros inside. Its ports, formats and registers are given in
 the interface specification (``doc/interface.rst``). The outline is set by the
 floorplan run of the specification, section 11, and is fixed at RTL freeze.
+A0, A1, B0 and C0 share that outline. D0, the compact derivative, is
+1,610.88 x 1,247.40 um with its own pins and feed points (section 7).
 
 2. Clocks and resets
 ====================
@@ -371,6 +373,56 @@ The mean arrivals are the sign-off's, with derates, and the insertion is the
 clock report's (runs 26 and 31). C0's ``clk_apb`` period and scan shift are
 A0's; its APB tap stands at the ``clk_apb`` pin, which brings the APB clock
 0.09 ns earlier than B0's.
+
+D0 is B0's design, with A1's function, in a compact outline of 90% of A0's
+die area (specification, section 17). Its die, pins and feed points are its
+own and differ from A0's, so a chip that places D0 takes them from the
+files named here and not from A0's. The die and core are given in the table
+below, which ``make d0-outline-notes`` holds equal to D0's final DEF and
+configuration.
+
+.. table:: D0 outline
+
+   ========  ==========================================
+   Box       D0, lower left and upper right (um)
+   ========  ==========================================
+   Die       0.00 0.00 1610.88 1247.40
+   Core      10.08 11.34 1600.80 1236.06
+   ========  ==========================================
+
+The pins keep A0's edges, layers and order, at the places of
+``flow/d0/pins.tcl``: 66 ``trk_*`` pins on the west edge at y = 564.48 to
+682.92 um, 35 ``path_*`` pins on the east edge at y = 589.68 to 618.24 um,
+the 84 APB pins with ``clk_apb`` and ``rst_apb_n`` on the north edge at
+x = 857.76 to 1,590.72 um, and the 28 scan pins with ``clk_core`` and
+``rst_core_n`` on the south edge at x = 857.76 to 1,056.48 um. The grid has
+A0's layers, widths and pitches on 45 TopMetal1 straps. The chip's
+TopMetal2 straps are assumed at A0's pitch and offsets from D0's lower edge,
+and the 720 crossings of ``signoff/sched_d0_power.toml`` are the sources of
+D0's drop figure. The differences seen by the chip are given in the table
+below.
+
+.. table:: B0 and D0 to the chip
+
+   ==================================  ========================  ========================
+   Item                                B0                        D0
+   ==================================  ========================  ========================
+   Die                                 1,697.76 x 1,315.44 um    1,610.88 x 1,247.40 um
+   Pins                                A0's                      ``flow/d0/pins.tcl``
+   Feed points                         ``sched_power.toml``,     ``sched_d0_power.toml``,
+                                       803                       720
+   Function at the ports               A1's                      A1's
+   Power, workload, typical corner     19.7 mW                   19.5 mW
+   Static drop inside the block        1.60%                     0.90%
+   Flops' insertion, slow, no derate   1.870 to 1.957 ns         1.871 to 1.952 ns
+   APB flops' insertion, likewise      0.472 to 0.482 ns         0.439 to 0.451 ns
+   Mean clock arrival, slow, core      1.733 ns                  1.768 ns
+   Mean clock arrival, slow, APB       0.452 ns                  0.442 ns
+   Macros' advance on the flops        0.44 to 0.49 ns           0.47 to 0.48 ns
+   ==================================  ========================  ========================
+
+The mean arrivals are the sign-off's and the insertion the clock report's
+(runs 26 and 37). D0's APB tap stands at the ``clk_apb`` pin, as C0's does.
 
 8. Hand-off views
 =================

@@ -56,16 +56,16 @@ sched_c0,synth_cells,36399
 sched_c0,timed_endpoints,29577
 sched_c0,wire_length_um,2.8156e+06
 sched_d0,bench_cycles_per_point,8
-sched_d0,cell_area_um2,695643
+sched_d0,cell_area_um2,695356
 sched_d0,core_area_um2,1.94819e+06
 sched_d0,die_area_um2,2.00941e+06
 sched_d0,excepted_endpoints,12736
 sched_d0,exceptions,25
-sched_d0,hold_slack_ns,0.073263
+sched_d0,hold_slack_ns,0.061575
 sched_d0,max_delays_ns,7.142
 sched_d0,period_ns,7.142
-sched_d0,power_mw,19.5142
-sched_d0,setup_slack_ns,0.204683
+sched_d0,power_mw,19.5196
+sched_d0,setup_slack_ns,0.323515
 sched_d0,synth_cells,33776
 sched_d0,timed_endpoints,29428
-sched_d0,wire_length_um,2.60617e+06
+sched_d0,wire_length_um,2.60286e+06
