@@ -614,3 +614,19 @@ slice 0, in the placed DEF (``tests/cases/pin_bad``), and fails on
 south edge failed on ``pin-sides`` and ``pins-over-macros``. D0's
 configuration with ``DIE_AREA`` empty failed on ``outline``, and with
 ``SCHED_MIN_CHANNEL`` at 70 um on ``channels``.
+
+The generated D0 files are held to their generators. ``make d0-pins-table``
+writes the pin table again from A0's pins and D0's floorplan and compares it
+with ``flow/d0/pins.tcl``, and its fault case, written from A0's floorplan,
+must differ. ``make d0-power-sources`` writes the feed points again from
+D0's final DEF and compares them with ``signoff/sched_d0_power.toml``, and
+its fault case compares A0's file and must differ. ``make d0-outline-notes``
+compares the "D0 outline" table of the integration notes with the final DEF
+and the configuration, and its fault case, a copy of the notes with another
+die width, must fail. The measure of global route demand by region
+(``make route-regions``) stops with its parse message on a guide file with
+one spoiled line (``make route-regions-fault``). On the layout of run 37,
+every one of these passed and every fault case failed as named. D0's routed
+netlist was proved equal to B0's RTL (``make d0-equiv``), shifted through
+all 12 chains (``make d0-scan-shift``) and passed the four-state reset check
+(``make d0-xcheck-netlist``).

@@ -52,6 +52,8 @@ area without macros. A dot means that the stage was not reached.
    33   Tests for mutant survivors       bench, mutants        .         .           .         .         .      .
    34   Flow's drop at the feed points   final report          .         .           .         .         .      .
    35   Release 1.6, A0, A1, B0 and C0   release sign-off      +0.239    0.0         +0.083    0         0      729,541
+   36   D0 trial outline, by region      global route          +0.552    0.0         +0.101    0         .      .
+   37   D0 layout and sign-off           GDS, sign-off         +0.324    0.0         +0.062    0         0      695,356
    ===  ===============================  ====================  ========  ==========  ========  ========  =====  ==========
 
 Runs 8 and 9 give the sign-off's slack check alone, and their DRC count is
@@ -81,3 +83,9 @@ run 27. Run 34 reran only the final report on the layouts of release 1.5,
 so its row holds no figures of its own. Run 33 changed the bench and added checks
 and proofs, with no layout. Run 35's figures are those of C0, whose layout
 and recorded figures it repeats from run 32; A0, A1 and B0 repeat run 27.
+
+Run 36's slacks are the layout tool's own at global route of the trial
+outline, and its overflow counts tracks over their capacity; 326 gcell edges
+were over the adjusted capacity, all with free tracks. Run 37's are the
+sign-off's of D0's last layout, with the spare flops beside their gates and
+the APB tap at its pin, and its area the sign-off's cell area.
