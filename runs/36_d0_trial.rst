@@ -2,9 +2,9 @@
 .. 36_d0_trial.rst : D0 trial outline, routing demand by region
 .. ====================================================================
 
-=================================================
+==================================================
 Run 36: D0 trial outline, routing demand by region
-=================================================
+==================================================
 
 D0 puts B0's design into at most 90% of A0's die (2,009,971 um2). Before
 any script was tuned, B0's scan-inserted netlist with its spares was placed

@@ -2,9 +2,9 @@
 .. 37_d0_layout.rst : D0 layout and sign-off in the fixed outline
 .. ====================================================================
 
-=================================================
+===================================================
 Run 37: D0 layout and sign-off in the fixed outline
-=================================================
+===================================================
 
 D0 was laid out from its fixed outline (run 36, section 3) to GDS in
 ``build/d0`` with ``flow/config_d0.mk`` (``make d0-gds``), and signed off by
