@@ -134,6 +134,14 @@ generators with their faults, the outline of the integration notes, scan
 shift through all 12 chains, the four-state reset check of the routed
 netlist, and the equivalence of the routed netlist with B0's RTL.
 
+The flow's final report, fed at D0's own crossings (``make flow-drop``),
+gave 2.62% on VDD and 2.92% on VSS at its vectorless 52.6 mW, and 0.90% and
+0.81% at the workload's 19.5 mW, equal to the sign-off's. The hand-off
+views of D0 passed ``make views-compare-d0`` (12 rows within 2% or 20 ps of
+the sign-off), and the power breakdown beside B0's (``make
+d0-power-compare``) gives 19.520 mW against 19.676 mW, 0.157 mW less, most
+of it in the clock tree cells (18,476 against 19,343 um2).
+
 5. Not done
 ===========
 
