@@ -27,7 +27,8 @@ route-regions:
 	test -s $(ROUTE_GUIDE) && test -s $(ROUTE_DEF)
 	mkdir -p $(ROUTE_OUT)
 	$(PYTHON_EXE) scripts/route_regions.py --guide $(ROUTE_GUIDE) --def $(ROUTE_DEF) $(ROUTE_LEFS) \
-	    $(if $(ROUTE_LOG),--log $(ROUTE_LOG)) --title '$(ROUTE_TITLE)' --out $(ROUTE_OUT)
+	    $(if $(ROUTE_LOG),--log $(ROUTE_LOG) --tightest '$(call router-tightest,$(ROUTE_LOG))') \
+	    --title '$(ROUTE_TITLE)' --out $(ROUTE_OUT)
 
 # ====================================================================
 # A0 and the D0 trial

@@ -33,6 +33,7 @@ parser.add_argument("--guide", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--log")
+parser.add_argument("--tightest", help="the router's tightest area as 'X0 Y0 X1 Y1 PERCENT', in um")
 parser.add_argument("--title", default="")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -393,10 +394,15 @@ if args.log:
     missing = [layer for layer in LAYERS if layer not in router]
     if missing:
         fail(f"{args.log}: the final congestion report lacks {', '.join(missing)}")
-    match = re.search(r"GRT-9011\]\s+Tightest area \(([\d.]+), ([\d.]+)\) \(([\d.]+), ([\d.]+)\) um: (\d+)%", text)
-    if not match:
-        fail(f"{args.log} has no tightest area (GRT-9011)")
-    tightest = tuple(float(value) for value in match.groups())
+
+if args.tightest is not None:
+    fields = args.tightest.split()
+    if len(fields) != 5:
+        fail(f"--tightest needs five figures, got '{args.tightest}'")
+    try:
+        tightest = tuple(float(value) for value in fields)
+    except ValueError:
+        fail(f"--tightest has a figure that is not a number: '{args.tightest}'")
 
 # --------------------------------------------------------------------
 # Text report
