@@ -244,8 +244,8 @@ signoff: gds power-sources clock-report check-floorplan xcheck xcheck-fault
 	$(MAKE) --no-print-directory c0-clock-report c0-check-floorplan c0-check-floorplan-fault c0-power-sources \
 	    c0-scan-shift c0-xcheck-netlist c0-equiv c0-fold-fault views-c0
 	$(MAKE) --no-print-directory release-defs release-defs-fault
-	$(MAKE) --no-print-directory d0-trial-grt d0-trial-route-regions a0-route-regions d0-route-regions route-regions-fault
-	$(MAKE) --no-print-directory d0-gds d0-clock-report d0-check-floorplan d0-check-floorplan-fault \
+	$(MAKE) --no-print-directory d0-trial-grt d0-trial-route-regions a0-route-regions route-regions-fault
+	$(MAKE) --no-print-directory d0-gds d0-route-regions d0-clock-report d0-check-floorplan d0-check-floorplan-fault \
 	    d0-power-sources d0-power-sources-fault d0-pins-table d0-pins-table-fault d0-outline-notes \
 	    d0-outline-notes-fault d0-scan-shift d0-xcheck-netlist d0-equiv views-d0
 	status=0; \
