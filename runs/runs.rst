@@ -54,6 +54,7 @@ area without macros. A dot means that the stage was not reached.
    35   Release 1.6, A0, A1, B0 and C0   release sign-off      +0.239    0.0         +0.083    0         0      729,541
    36   D0 trial outline, by region      global route          +0.552    0.0         +0.101    0         .      .
    37   D0 layout and sign-off           GDS, sign-off         +0.324    0.0         +0.062    0         0      695,356
+   38   Release 1.7, A0 to D0            release sign-off      +0.324    0.0         +0.062    0         0      695,356
    ===  ===============================  ====================  ========  ==========  ========  ========  =====  ==========
 
 Runs 8 and 9 give the sign-off's slack check alone, and their DRC count is
@@ -89,3 +90,5 @@ outline, and its overflow counts tracks over their capacity; 326 gcell edges
 were over the adjusted capacity, all with free tracks. Run 37's are the
 sign-off's of D0's last layout, with the spare flops beside their gates and
 the APB tap at its pin, and its area the sign-off's cell area.
+Run 38's figures are those of D0, whose layout and recorded figures it
+repeats from run 37; A0, A1 and B0 repeat run 27, and C0 run 32.
