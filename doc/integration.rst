@@ -74,7 +74,9 @@ output sees 10 fF.
    =====================  ===========  =========  ========================================
 
 ``scan_en`` and ``scan_mode`` are static in functional mode and must be held
-at 0. ``path_sync`` is a one-cycle pulse in ``clk_core``.
+at 0. ``path_sync`` is a one-cycle pulse in ``clk_core``. The mirror drive
+raises ``path_ready`` only while it needs a point, so that an underrun cycle
+is one in which it waited.
 
 4. Power
 ========

@@ -189,9 +189,9 @@ register changes.
 In the A1 revision the elevation clamp is ``|s_el| <= MAX_EL_STEP >> 1`` for
 the decision that follows an elevation reversal. A reversal is a nonzero
 elevation step whose sign differs from that of the last nonzero elevation step
-before it. The direction register resets to upward (positive), so the first
-downward step after ``CTRL.ENABLE`` rises also counts as a reversal. A0 has no
-halving.
+before it. The direction register is set to upward (positive) by
+``rst_core_n`` and whenever ``CTRL.ENABLE`` rises, so the first downward step
+after each rise also counts as a reversal. A0 has no halving.
 
 5.4 Score and choice
 --------------------
@@ -218,7 +218,8 @@ last step. ``INT_STATUS.NO_CANDIDATE`` is set.
 The age entry of the taken point is cleared to 0. Once per decision one
 word of the age grid (8 entries, a tile of 8 x 4 cells) is aged: every entry in
 it becomes ``min(age + 1, 15)``. The aged word advances from address 0 to 255
-and wraps. Its address is ``(el >> 2) * 16 + (az >> 3)`` of the tile.
+and wraps. It is at address 0 after ``rst_core_n``, and ``CTRL.ENABLE`` does
+not move it. Its address is ``(el >> 2) * 16 + (az >> 3)`` of the tile.
 
 The ages that a decision scores are those left by every earlier decision,
 with the clear of the point taken by the previous decision already applied. The
@@ -283,7 +284,8 @@ complete and the new build copy is all 0.
 
 After ``rst_core_n`` the block clears both copies and the age grid, which
 takes 256 cycles, before ``trk_ready`` first rises and before the first
-decision starts.
+decision starts. The clear starts as the core leaves reset, so ``trk_ready``
+first rises 258 cycles after the cycle in which ``rst_core_n`` rises.
 
 7. Path queue
 =============
@@ -323,10 +325,19 @@ below.
    0x000   ``ID``          RO      0x5343_0100     [31:8] 0x534301, [7:0] ``CANDIDATES``
                                    + CANDIDATES
    0x004   ``CTRL``        RW      0               [0] ``ENABLE``, planner runs
-   0x008   ``STATUS``      RO      .               [0] ``RUNNING``, a decision is in progress or starts next;
-                                                   [1] ``PLAN_COPY``, 0 A, 1 B; [2] ``FRAME_COMPLETE``;
-                                                   [3] ``SWAP_BUSY``; [4] ``INIT_BUSY``, clear after reset;
-                                                   [5] ``QUEUE_FULL``; [6] ``QUEUE_EMPTY``
+   0x008   ``STATUS``      RO      .               [0] ``RUNNING``, a decision is in progress or starts next,
+                                                   0 while the planner waits for queue room or for the
+                                                   clear after reset;
+                                                   [1] ``PLAN_COPY``, 0 A, 1 B;
+                                                   [2] ``FRAME_COMPLETE``, falls when the roles swap;
+                                                   [3] ``SWAP_BUSY``, from the cycle in which ``trk_ready``
+                                                   falls for a swap until the cycle before it rises;
+                                                   [4] ``INIT_BUSY``, from the core reset until the cycle
+                                                   before ``trk_ready`` first rises;
+                                                   [5] ``QUEUE_FULL``, the queue and the decision in flight
+                                                   hold 258 points;
+                                                   [6] ``QUEUE_EMPTY``, no point in the queue or the output
+                                                   register; a decision in flight does not count
    0x00C   ``INT_STATUS``  W1C     0               [0] ``SWAP_DONE``; [1] ``SYNC_MISSED``;
                                                    [2] ``NO_CANDIDATE``; [3] reserved in A0, ``UNDERRUN`` in A1
    0x010   ``INT_ENABLE``  RW      0               [2:0] enables of the bits above; [3] reserved in A0,
@@ -364,7 +375,8 @@ and the ready flop. The edge that ends cycle n therefore comes more than one
 ``clk_core`` and two ``clk_apb`` cycles (47.1 ns), and at most one
 ``clk_core`` and four ``clk_apb`` cycles (87.1 ns), before ``apb_ready``
 rises. The register file takes each transfer in cycle n alone, so a write is
-never repeated, and a read returns the values of cycle n.
+never repeated, and a read returns the values of cycle n. A counter read in
+cycle n counts the events of cycle n - 2 and earlier.
 
 The first use of a written value in the core is given in the table below.
 
@@ -419,9 +431,10 @@ that is set in the same cycle as its enable is cleared never raises
 ================
 
 Every transfer has at least one wait state. A register access crosses into
-``clk_core`` and back, and takes at most 10 ``clk_apb`` cycles from the setup
-phase to ``apb_ready``. ``apb_rdata`` and ``apb_slverr`` are valid only in the
-cycle with ``apb_ready`` high. Transfers complete in order, one at a time.
+``clk_core`` and back, and ``apb_ready`` is high at the latest on the tenth
+``clk_apb`` edge after the edge that ends the setup phase. ``apb_rdata`` and
+``apb_slverr`` are valid only in the cycle with ``apb_ready`` high. Transfers
+complete in order, one at a time.
 
 10. Resets
 ==========
@@ -449,7 +462,9 @@ core is in reset, or before its release has reached ``clk_apb`` (two
 no effect, and a read returns 0. A transfer that the core had already
 answered before its reset state reached the bridge ends without error, a read
 with the value read before the reset. ``trk_ready`` and ``path_valid`` are 0 during a core reset and
-until the clear after it ends (``path_valid`` until a point is planned).
+until the clear after it ends (``path_valid`` until a point is planned). The
+core leaves reset on the second ``clk_core`` edge after ``rst_core_n`` rises
+(at once in test mode), and a ``path_sync`` pulse before then is ignored.
 
 An APB reset alone ends any transfer in progress without effect on the APB
 side. A write that the core has already taken completes in the core. The
@@ -461,7 +476,10 @@ phase. ``apb_irq`` is 0 during an APB reset and follows the
 interrupt state again within 6 ``clk_apb`` cycles after it, two for the reset
 synchronizer, two for the interrupt synchronizer and one for the output flop.
 
-Both resets together leave the block as after power-up.
+Both resets together leave the block as after power-up. When they overlap, a
+transfer whose setup phase falls in the release window of either reset ends
+either with ``apb_slverr`` and no effect, or as a normal transfer after the
+core reset.
 
 11. Orderings
 =============
@@ -494,9 +512,11 @@ outcome.
 =============
 
 With ``scan_mode`` at 1 and ``scan_en`` at 0 the block is in test mode, in
-which a scan test captures. Test mode is entered with the planner stopped and
-the queue empty. The behaviour at the ports is then as in functional mode,
-apart from what the table below gives.
+which a scan test captures. Test mode is entered and left with the planner
+stopped, the queue empty, no record accepted in the 150 cycles before, and no
+clear running (``STATUS.SWAP_BUSY`` and ``INIT_BUSY`` at 0). The behaviour
+at the ports is then as in functional mode, apart from what the table below
+gives.
 
 .. table:: Test mode
 
@@ -506,10 +526,13 @@ apart from what the table below gives.
    Resets               ``rst_core_n`` and ``rst_apb_n`` reach their flops without the
                         synchronizers of section 10. A reset takes effect and ends at
                         once, needs no clock edge, and may be taken with its clock
-                        stopped.
-   Clock gates          Every internal clock gate passes every edge, so the planner's
-                        pipeline registers load in every cycle. ``POSITION`` and the
-                        points of a planner run in test mode are undefined.
+                        stopped. A reset that meets an APB transfer in progress must
+                        last as section 10 gives, with both clocks running.
+   Clock gates          The clock gates of the planner loop pass every edge, so its
+                        pipeline registers load in every cycle. ``POSITION`` is
+                        undefined from the start of test mode until ``CTRL.ENABLE``
+                        next rises, and so are the points of a planner run in test
+                        mode.
    Memories             The grid, age and queue memories are neither read nor written.
                         Records are accepted and counted, and a frame end completes the
                         frame, but no cell changes, and the clears after a reset or a
@@ -520,9 +543,12 @@ apart from what the table below gives.
    ===================  ==================================================================
 
 A core reset in test mode leaves the block as a core reset in functional mode
-does, except that both copies and the age grid keep their contents and copy A
-is the plan copy. A transfer whose setup phase follows that reset is answered
+does, except that both copies and the age grid keep their contents, apart
+from the clear of the last point taken, which may be lost, and copy A is the
+plan copy. A transfer whose setup phase follows that reset is answered
 only after the core has served it, with data read after the reset, however few
 ``clk_core`` edges have passed. When ``scan_mode`` returns to 0 the block goes
 on in functional mode from the state that test mode left, so a frame loaded
-before test mode can be swapped in and planned after it.
+before test mode can be swapped in and planned after it. After a core reset
+in test mode, a frame loaded into copy A is already the plan copy, and a swap
+would clear it.

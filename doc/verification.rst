@@ -176,8 +176,8 @@ every candidate is ``legal_copy``, which is ``column_legal & row_legal``, so
 and the age unit use a slice's key, column, high and word only through
 ``row_hot``, which the third part shows unchanged. A read at another address
 changes no memory. The mutant's ports therefore equal the design's in
-functional mode. Test mode is outside the proof, because every gate then
-passes every edge and section 12 of the interface specification leaves the
+functional mode. Test mode is outside the proof, because the planner loop's
+gates then pass every edge and section 12 of the interface specification leaves the
 planner's points undefined.
 
 The three parts of the four revisions take 65 s with four jobs (``make
