@@ -242,7 +242,7 @@ signoff: gds power-sources clock-report check-floorplan xcheck xcheck-fault
 	$(MAKE) --no-print-directory c0-rtl c0-proof c0-proof-fault c0-gates c0-scan-gates c0-xcheck c0-gds
 	$(MAKE) --no-print-directory row-group-proof row-group-proof-fault
 	$(MAKE) --no-print-directory c0-clock-report c0-check-floorplan c0-check-floorplan-fault c0-power-sources \
-	    c0-scan-shift c0-xcheck-netlist c0-equiv c0-fold-fault views-c0
+	    c0-scan-shift c0-xcheck-netlist c0-equiv c0-fold-fault views-c0 views-c0-fault
 	$(MAKE) --no-print-directory release-defs release-defs-fault
 	$(MAKE) --no-print-directory d0-trial-grt d0-trial-route-regions a0-route-regions route-regions-fault
 	$(MAKE) --no-print-directory d0-gds d0-route-regions d0-clock-report d0-check-floorplan d0-check-floorplan-fault \

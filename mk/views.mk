@@ -2,7 +2,8 @@
 # views.mk : hand-off views of the A0, A1, B0, C0 and D0 layouts
 # ====================================================================
 
-.PHONY: views views-a0 views-a1 views-b0 views-c0 views-d0 views-fault view-files view-faults
+.PHONY: views views-a0 views-a1 views-b0 views-c0 views-d0 views-fault views-c0-fault view-files view-faults \
+        view-source-fault
 
 VIEWS_DIR := build/views
 
@@ -50,6 +51,11 @@ views-d0:
 # The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
 VIEW_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES    := func shift
+
+# Each mode's constraints. The functional ones are the revision's own
+# (FUNC_SDC, which views-c0 sets to C0's); shift is one file for all.
+VIEW_SDC_SOURCE_func  = $(FUNC_SDC)
+VIEW_SDC_SOURCE_shift = constraints/sched_shift.sdc
 VIEW_RULES    := $(PLATFORM_DIR)/rcx_patterns.rules
 VIEW_THREADS  := 4
 
@@ -76,6 +82,7 @@ VIEW_INPUTS  = $(VIEW_SOURCE)/final/$(DESIGN).gds $(VIEW_SOURCE)/final/$(DESIGN)
 VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/lib/$(DESIGN)_$(corner).lib)
 VIEW_SPEF    = $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/spef/$(DESIGN)_$(corner).spef)
 VIEW_SDC     = $(foreach mode,$(VIEW_MODES),$(VIEW_OUT)/sdc/$(DESIGN)_$(mode).sdc)
+VIEW_SDC_STAMPS = $(foreach mode,$(VIEW_MODES),$(VIEW_OUT)/work/$(DESIGN)_$(mode)_source.md5)
 VIEW_CHECKS  = $(VIEW_OUT)/checks/corners.txt $(VIEW_OUT)/checks/pins.txt $(VIEW_OUT)/checks/spef.txt \
                $(foreach mode,$(VIEW_MODES),$(VIEW_OUT)/checks/sdc_$(mode).txt)
 
@@ -93,7 +100,7 @@ VIEW_LOGS         = $(VIEW_OUT)/logs
             $(foreach mode,$(VIEW_MODES),$(VIEW_OUT)/work/$(DESIGN)_$(mode)_source_written.sdc)
 
 view-files: $(VIEW_OUT)/$(DESIGN).gds $(VIEW_OUT)/$(DESIGN).v $(VIEW_OUT)/$(DESIGN).lef \
-            $(VIEW_LIBERTY) $(VIEW_SPEF) $(VIEW_SDC) $(VIEW_CHECKS)
+            $(VIEW_LIBERTY) $(VIEW_SPEF) $(VIEW_SDC_STAMPS) $(VIEW_SDC) $(VIEW_CHECKS)
 	@cat $(VIEW_CHECKS) | grep -E '^(CORNERS|PINS|SPEF|SDC) '
 	@echo 'Views of $(VIEW_REVISION) in $(VIEW_OUT)'
 
@@ -138,13 +145,22 @@ $(VIEW_OUT)/spef/$(DESIGN)_%.spef: $(VIEW_OUT)/inputs.md5 scripts/views/extract.
 	    > $(VIEW_LOGS)/extract_$*.log 2>&1 || { tail -20 $(VIEW_LOGS)/extract_$*.log; exit 1; }
 	mv $@.new $@
 
+# The stamp of a mode holds the name and content of its constraints, so
+# that what is made from them is made again when either changes.
+$(VIEW_OUT)/work/$(DESIGN)_%_source.md5: FORCE
+	@test -n '$(VIEW_SDC_SOURCE_$*)' || { echo 'no constraints are given for mode $*'; exit 1; }
+	@test -s '$(VIEW_SDC_SOURCE_$*)' || { echo 'the constraints of mode $* are missing: $(VIEW_SDC_SOURCE_$*)'; exit 1; }
+	@mkdir -p $(@D)
+	@md5sum $(VIEW_SDC_SOURCE_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Liberty views come from the functional constraints without the
 # driving cell, which a timing model can count into every arc.
-$(VIEW_OUT)/work/$(DESIGN)_func_views.sdc: $(FUNC_SDC)
+$(VIEW_OUT)/work/$(DESIGN)_func_views.sdc: $(VIEW_OUT)/work/$(DESIGN)_func_source.md5
 	@mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $@.new
+	grep -v '^ *set_driving_cell' $(VIEW_SDC_SOURCE_func) > $@.new
 	! grep -n 'set_driving_cell' $@.new
-	mv $@.new $@
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(VIEW_OUT)/lib/$(DESIGN)_%.lib: $(VIEW_OUT)/spef/$(DESIGN)_%.spef $(VIEW_OUT)/work/$(DESIGN)_func_views.sdc \
         $(VIEW_OUT)/inputs.md5 scripts/views/timing_view.tcl
@@ -157,13 +173,15 @@ $(VIEW_OUT)/lib/$(DESIGN)_%.lib: $(VIEW_OUT)/spef/$(DESIGN)_%.spef $(VIEW_OUT)/w
 # ====================================================================
 # Constraints by mode
 # ====================================================================
-# Each mode's constraints are run on the routed layout at all corners,
-# and the values of the procedures they source are written out.
-$(VIEW_OUT)/sdc/$(DESIGN)_%.sdc $(VIEW_OUT)/work/$(DESIGN)_%_source_written.sdc: constraints/sched_%.sdc $(VIEW_SPEF) \
-        scripts/views/sdc_copy.tcl
+# Each mode's constraints (VIEW_SDC_SOURCE_<mode>) are run on the routed
+# layout at all corners, and the values of the procedures they source are
+# written out. The copy and the constraints that its check compares with
+# come from the same source in one run.
+$(VIEW_OUT)/sdc/$(DESIGN)_%.sdc $(VIEW_OUT)/work/$(DESIGN)_%_source_written.sdc: \
+        $(VIEW_OUT)/work/$(DESIGN)_%_source.md5 $(VIEW_SPEF) scripts/views/sdc_copy.tcl
 	@mkdir -p $(VIEW_OUT)/sdc $(VIEW_OUT)/work $(VIEW_LOGS)
 	VIEW_CORNER_LIBS='$(strip $(VIEW_CORNER_LIBS))' VIEW_CORNER_SPEFS='$(strip $(VIEW_CORNER_SPEFS))' \
-	    VIEW_ODB=$(VIEW_DATABASE) VIEW_SDC_SOURCE=$< VIEW_SDC_COPY=$(VIEW_OUT)/sdc/$(DESIGN)_$*.sdc \
+	    VIEW_ODB=$(VIEW_DATABASE) VIEW_SDC_SOURCE=$(VIEW_SDC_SOURCE_$*) VIEW_SDC_COPY=$(VIEW_OUT)/sdc/$(DESIGN)_$*.sdc \
 	    VIEW_SDC_WRITTEN=$(VIEW_OUT)/work/$(DESIGN)_$*_source_written.sdc \
 	    $(VIEW_LAYOUT_RUN) scripts/views/sdc_copy.tcl \
 	    > $(VIEW_LOGS)/sdc_$*.log 2>&1 || { tail -20 $(VIEW_LOGS)/sdc_$*.log; exit 1; }
@@ -250,6 +268,32 @@ view-faults:
 	$(call view-sdc-check,$(VIEW_FAULT_DIR)/$(DESIGN)_func.sdc,$(VIEW_OUT)/work/$(DESIGN)_func_source_written.sdc,$(VIEW_FAULT_DIR)/sdc_func.txt)
 	grep -q '^SDC FAIL' $(VIEW_FAULT_DIR)/sdc_func.txt
 	echo 'the corner, pin, parasitics and constraint checks caught their failing cases'
+
+# The functional copy of C0 made from A0's constraints, as make views-c0
+# once made it, and checked as C0's must fail on the core clock's period
+# and uncertainty. VIEW_WRONG_SDC names the wrong source.
+VIEW_SOURCE_FAULT_DIR = $(VIEWS_DIR)/fault_$(VIEW_REVISION)
+
+views-c0-fault: views-c0
+	$(MAKE) --no-print-directory view-source-fault VIEW_REVISION=c0 FUNC_SDC=$(C0_SDC) VIEW_WRONG_SDC=constraints/sched_func.sdc \
+	    VIEW_SOURCE=$(VIEWS_C0_SOURCE) VIEW_DATABASE=$(VIEWS_C0_DATABASE)
+
+view-source-fault:
+	@test -s '$(VIEW_WRONG_SDC)' || { echo 'VIEW_WRONG_SDC names no constraints'; exit 1; }
+	! cmp -s $(VIEW_WRONG_SDC) $(VIEW_SDC_SOURCE_func)
+	rm -rf $(VIEW_SOURCE_FAULT_DIR) && mkdir -p $(VIEW_SOURCE_FAULT_DIR)
+	VIEW_CORNER_LIBS='$(strip $(VIEW_CORNER_LIBS))' VIEW_CORNER_SPEFS='$(strip $(VIEW_CORNER_SPEFS))' \
+	    VIEW_ODB=$(VIEW_DATABASE) VIEW_SDC_SOURCE=$(VIEW_WRONG_SDC) VIEW_SDC_COPY=$(VIEW_SOURCE_FAULT_DIR)/$(DESIGN)_func.sdc \
+	    VIEW_SDC_WRITTEN=$(VIEW_SOURCE_FAULT_DIR)/$(DESIGN)_func_wrong_written.sdc \
+	    $(VIEW_LAYOUT_RUN) scripts/views/sdc_copy.tcl \
+	    > $(VIEW_SOURCE_FAULT_DIR)/sdc_copy.log 2>&1 || { tail -20 $(VIEW_SOURCE_FAULT_DIR)/sdc_copy.log; exit 1; }
+	$(call view-sdc-check,$(VIEW_SOURCE_FAULT_DIR)/$(DESIGN)_func.sdc,$(VIEW_OUT)/work/$(DESIGN)_func_source_written.sdc,$(VIEW_SOURCE_FAULT_DIR)/sdc_func.txt)
+	grep -q '^SDC FAIL' $(VIEW_SOURCE_FAULT_DIR)/sdc_func.txt
+	grep -q '^< create_clock -name clk_core -period 6.250000 ' $(VIEW_SOURCE_FAULT_DIR)/sdc_func.diff
+	grep -q '^> create_clock -name clk_core -period 7.142000 ' $(VIEW_SOURCE_FAULT_DIR)/sdc_func.diff
+	grep -q '^< set_clock_uncertainty -setup 0.188000 clk_core$$' $(VIEW_SOURCE_FAULT_DIR)/sdc_func.diff
+	grep -q '^> set_clock_uncertainty -setup 0.215000 clk_core$$' $(VIEW_SOURCE_FAULT_DIR)/sdc_func.diff
+	echo 'the constraint check caught a functional copy from $(VIEW_WRONG_SDC) checked as $(VIEW_REVISION)'"'"'s'
 
 # ====================================================================
 # Agreement with the sign-off
