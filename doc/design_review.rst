@@ -47,7 +47,8 @@ Bench runs are named by their plusargs (``test=NAME``).
      - Blocks function
      - The core's reset state is synchronized into ``clk_apb``. The bridge then
        ends every transfer with an error. The core acts only on a request seen
-       rising after its reset.
+       rising after its reset. In test mode this needs a reset as long as in
+       functional mode when a transfer is in progress (interface, section 12).
      - ``test=reset_core``, ``test=reset_apb``, ``test=reset_both``
    * - DR-4
      - With slew 4 and acceleration 1, a mirror at azimuth 120 moving +4 has no

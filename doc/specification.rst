@@ -229,7 +229,10 @@ The register file is in ``clk_core``. The bridge in ``clk_apb`` captures the
 address, direction and write data of a transfer in flops that no reset clears,
 raises its request, and waits. The core sees the request through ``sched_sync``
 and acts only on a request that it sees rise after its own reset has released.
-It performs the access, loads the read data and response into flops that
+The reset clears that synchronizer, so in test mode, where a reset ends at
+once, a request that the bridge still holds is seen to rise: the interface
+specification (section 12) therefore asks a reset that meets a transfer to
+last as its section 10 gives. It performs the access, loads the read data and response into flops that
 ``rst_core_n`` does not clear, and raises the acknowledge. The bridge sees the
 acknowledge through ``sched_sync``, completes the transfer, and lowers the
 request. The core then lowers the acknowledge.
