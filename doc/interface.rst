@@ -255,9 +255,9 @@ point, and no further decision starts.
 =========
 
 The build frame is complete from the cycle after a frame-end record is
-accepted. Records accepted later are still applied to the same build copy. A
-``path_sync`` pulse always increments ``SUBFRAMES`` and then acts by the frame
-state in the same cycle:
+accepted. Records accepted later are still applied to the same build copy.
+Once the core has left reset (section 10), a ``path_sync`` pulse always
+increments ``SUBFRAMES`` and then acts by the frame state in the same cycle:
 
 .. table:: Frame sync
 
