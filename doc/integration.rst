@@ -432,7 +432,8 @@ The mean arrivals are the sign-off's and the insertion the clock report's
 ``make views`` builds the views of A0 and A1 from their routed layouts as
 they stand, ``make views-a0`` or ``make views-a1`` builds one, and ``make
 views-b0`` and ``make views-c0`` build B0's and C0's in ``build/views/b0``
-and ``build/views/c0``, C0's from its own constraints at 6.25 ns. The
+and ``build/views/c0``, C0's Liberty views and functional constraints from
+its own constraints at 6.25 ns (``constraints/sched_func_c0.sdc``). The
 layout flow is not started from here, so a revision whose layout is missing
 stops with a message before any tool runs. The views are built, not
 committed. The files lie under ``build/views/a0`` and ``build/views/a1`` as
@@ -495,10 +496,13 @@ exceptions with ``-to``, which can only make it tighter than the layout. Each
 such exception in the constraints starts at a clock or at a register inside
 the block, so none of them applies to a port arc.
 
-The constraints come in two modes, ``func`` from ``constraints/sched_func.sdc``
-and ``shift`` from ``constraints/sched_shift.sdc``. Both source the sign-off
-procedure that sets port budgets from the mean clock arrival at the registers,
-which the chip does not have. The copies run each mode on the routed layout
+The constraints come in two modes, ``func`` from the revision's own
+functional constraints (``constraints/sched_func.sdc``, and
+``constraints/sched_func_c0.sdc`` for C0) and ``shift`` from
+``constraints/sched_shift.sdc`` for every revision. C0's copy gives
+``clk_core`` at 6.25 ns with 0.188 ns of setup uncertainty (run 39). Both
+source the sign-off procedure that sets port budgets from the mean clock
+arrival at the registers, which the chip does not have. The copies run each mode on the routed layout
 with all three corners and their SPEF loaded, and write that procedure's result
 out as the register clock pin that it chose (``-reference_pin``). Pin and
 instance names are those inside the block. The copies set propagated clocks
@@ -560,7 +564,9 @@ against 73.4 ps on the sign-off's extracted net).
 Each run of ``make views-a0`` or ``make views-a1`` checks its views as given
 in the table below, and ``make views-fault`` shows each check failing on a bad
 input. The bad abstract and the changes to the constraints lie in
-``tests/cases/views_bad``.
+``tests/cases/views_bad``. ``make views-c0-fault`` makes C0's functional copy
+from A0's constraints and checks it as C0's, which must fail on the core
+clock's period and setup uncertainty.
 
 .. table:: Checks of the views
 
@@ -575,8 +581,9 @@ input. The bad abstract and the changes to the constraints lie in
                 less the clock insertion, must be present at every corner.
    Pins         The abstract's size, pin names, directions, uses and        An abstract with four faults
                 shapes must equal the DEF's die and pins.
-   Constraints  The copy is read back alone, and the constraints that the   A copy with two lines changed
-                layout tool then writes must equal those from the source.
+   Constraints  The copy is read back alone, and the constraints that the   A copy with two lines changed;
+                layout tool then writes must equal those from the           C0's functional copy made from
+                revision's own source for the mode.                         A0's constraints
    Parasitics   Every net of 0.5 fF or more must have 1.12 and 0.88 times   The typical SPEF in place of
                 its typical capacitance in the slow and fast SPEF, within   the slow one
                 0.01%, and every net the typical resistance.

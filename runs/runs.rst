@@ -55,6 +55,7 @@ area without macros. A dot means that the stage was not reached.
    36   D0 trial outline, by region      global route          +0.552    0.0         +0.101    0         .      .
    37   D0 layout and sign-off           GDS, sign-off         +0.324    0.0         +0.062    0         0      695,356
    38   Release 1.7, A0 to D0            release sign-off      +0.324    0.0         +0.062    0         0      695,356
+   39   C0 view constraints, own file    hand-off views        .         .           .         .         .      .
    ===  ===============================  ====================  ========  ==========  ========  ========  =====  ==========
 
 Runs 8 and 9 give the sign-off's slack check alone, and their DRC count is
@@ -92,3 +93,5 @@ sign-off's of D0's last layout, with the spare flops beside their gates and
 the APB tap at its pin, and its area the sign-off's cell area.
 Run 38's figures are those of D0, whose layout and recorded figures it
 repeats from run 37; A0, A1 and B0 repeat run 27, and C0 run 32.
+Run 39 made the hand-off views again on the released layouts, so its row
+holds no figures of its own.
