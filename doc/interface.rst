@@ -335,7 +335,8 @@ below.
                                                    [4] ``INIT_BUSY``, from the core reset until the cycle
                                                    before ``trk_ready`` first rises;
                                                    [5] ``QUEUE_FULL``, the queue and the decision in flight
-                                                   hold 258 points;
+                                                   hold 258 points, a decision counted from the second
+                                                   cycle after it starts;
                                                    [6] ``QUEUE_EMPTY``, no point in the queue or the output
                                                    register; a decision in flight does not count
    0x00C   ``INT_STATUS``  W1C     0               [0] ``SWAP_DONE``; [1] ``SYNC_MISSED``;
