@@ -240,7 +240,7 @@ signoff: gds power-sources clock-report check-floorplan xcheck xcheck-fault
 	$(MAKE) --no-print-directory b0-clock-report b0-check-floorplan b0-check-floorplan-fault b0-power-sources \
 	    b0-scan-shift b0-xcheck-netlist b0-equiv b0-spare-eco b0-spare-eco-fault views-b0
 	$(MAKE) --no-print-directory c0-rtl c0-proof c0-proof-fault c0-gates c0-scan-gates c0-xcheck c0-gds
-	$(MAKE) --no-print-directory row-group-proof row-group-proof-fault
+	$(MAKE) --no-print-directory row-group-proof row-group-proof-fault reset-events reset-events-fault
 	$(MAKE) --no-print-directory c0-clock-report c0-check-floorplan c0-check-floorplan-fault c0-power-sources \
 	    c0-scan-shift c0-xcheck-netlist c0-equiv c0-fold-fault views-c0 views-c0-fault
 	$(MAKE) --no-print-directory release-defs release-defs-fault
@@ -262,6 +262,7 @@ signoff: gds power-sources clock-report check-floorplan xcheck xcheck-fault
 
 ci: equiv early check-floorplan xcheck xcheck-fault a1-rtl b0-rtl c0-rtl
 	$(MAKE) --no-print-directory scan-gates a1-scan-gates b0-scan-gates c0-scan-gates scan-gates-fault
+	$(MAKE) --no-print-directory reset-events reset-events-fault
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	signoff run signoff/$(DESIGN)_a1.toml --only lock,design,bench --out build/signoff/ci_a1
 	signoff run signoff/$(DESIGN)_b0.toml --only lock,design,bench --out build/signoff/ci_b0

@@ -276,6 +276,55 @@ xcheck-netlist-fault`` ties the reset pin of the flop behind ``path_valid``
 high in a copy of the netlist, and the check fails on it (``XCHECK FAIL``).
 The fault shows only until the first transfer makes ``path_valid`` known.
 
+Interrupt events across core resets
+-----------------------------------
+
+``make reset-events`` runs a directed four-state bench
+(``tests/reset_events/sched_reset_events_tb.sv``) on the RTL of A0, A1, B0
+and C0 (D0's RTL is B0's), from unknown flops and memories. It holds the
+reset rules of the interface specification for the interrupt events at the
+ports: all registers reset on ``rst_core_n`` (section 8), a core reset alone
+clears every register and both resets leave the block as after power-up
+(section 10), and a ``path_sync`` pulse before the core has left reset is
+ignored. Every read is compared in four states, and after each reset
+``apb_irq`` is watched for 12 ``clk_apb`` cycles with every event enabled.
+Its eleven cases are:
+
+- power-up, both resets low before the first clock edge: ``INT_STATUS``
+  and ``SUBFRAMES`` read 0 and ``apb_irq`` stays 0;
+- a ``path_sync`` pulse with no reset, with the frame not complete: it
+  sets ``SYNC_MISSED`` (0x2), counts 1 in ``SUBFRAMES`` and raises
+  ``apb_irq``, and a write of 1 clears it. This shows that the pulse
+  reaches the core;
+- a core reset asserted 0.5, 1.5, 3.0, 5.0 and 6.54 ns after the
+  ``clk_core`` edge that takes a ``path_sync`` pulse (inside that cycle),
+  and 8.14 and 15.28 ns after it (in the next two cycles), then
+  ``INT_STATUS`` and ``SUBFRAMES`` read 0 and ``apb_irq`` stays 0 once
+  the clear after the reset has ended;
+- both resets asserted 1.0 ns after that edge, with the same reads;
+- ``path_sync`` high from the cycle before a core reset until 20 ns before
+  its release, with the same reads.
+
+The resets last 200 ns, twice the specification's minimum. The bench
+passes on all four RTL copies (``RESET EVENTS PASS: 11 cases``).
+
+``make reset-events-fault`` removes the reset of the frame sequencer's
+sync-missed event flop (``tests/cases/reset_events_bad``) in A0's RTL and in
+B0's, which C0 and D0 share, and the check must fail on each, with a miss in
+the power-up case and a miss of ``INT_STATUS`` 0x2 after a core reset. It
+catches the fault in 8 of the 11 cases on both copies. After power-up
+``INT_STATUS`` reads ``0x0000000X`` and ``apb_irq`` is unknown. After each
+reset asserted inside the cycle that takes the pulse, and after the both
+resets and the long-pulse cases, ``INT_STATUS`` reads 0x2 and ``apb_irq``
+is 1. The resets in the next two cycles pass with the fault, since the flop
+has already loaded 0 by then.
+
+This bench is outside the sign-off's bench runs of ``design.json``, so the
+sign-off's coverage and mutant figures of section 2 do not count it. In a
+two-state simulation the power-up case shows the fault only when the flop
+starts at 1. The cases after a ``path_sync`` pulse do not depend on the
+start state.
+
 4. Scan checks
 ==============
 
