@@ -305,17 +305,18 @@ Its eleven cases are:
 - ``path_sync`` high from the cycle before a core reset until 20 ns before
   its release, with the same reads.
 
-The resets last 200 ns, twice the specification's minimum. The bench
-passes on all four RTL copies (``RESET EVENTS PASS: 11 cases``).
+The resets last 200 ns, twice the specification's minimum, and
+``clk_core`` runs at A0's period (7.142 ns) on every copy. The bench
+passes on all four RTL copies (``RESET EVENTS PASS: 11 cases``, run 40).
 
 ``make reset-events-fault`` removes the reset of the frame sequencer's
 sync-missed event flop (``tests/cases/reset_events_bad``) in A0's RTL and in
 B0's, which C0 and D0 share, and the check must fail on each, with a miss in
 the power-up case and a miss of ``INT_STATUS`` 0x2 after a core reset. It
-catches the fault in 8 of the 11 cases on both copies. After power-up
-``INT_STATUS`` reads ``0x0000000X`` and ``apb_irq`` is unknown. After each
-reset asserted inside the cycle that takes the pulse, and after the both
-resets and the long-pulse cases, ``INT_STATUS`` reads 0x2 and ``apb_irq``
+catches the fault in 8 of the 11 cases on both copies (run 40). After
+power-up ``INT_STATUS`` reads ``0x0000000X`` and ``apb_irq`` is unknown.
+After each reset asserted inside the cycle that takes the pulse, after both
+resets and after the held pulse, ``INT_STATUS`` reads 0x2 and ``apb_irq``
 is 1. The resets in the next two cycles pass with the fault, since the flop
 has already loaded 0 by then.
 

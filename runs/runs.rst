@@ -56,6 +56,7 @@ area without macros. A dot means that the stage was not reached.
    37   D0 layout and sign-off           GDS, sign-off         +0.324    0.0         +0.062    0         0      695,356
    38   Release 1.7, A0 to D0            release sign-off      +0.324    0.0         +0.062    0         0      695,356
    39   C0 view constraints, own file    hand-off views        .         .           .         .         .      .
+   40   Interrupt events across resets   RTL bench             .         .           .         .         .      .
    ===  ===============================  ====================  ========  ==========  ========  ========  =====  ==========
 
 Runs 8 and 9 give the sign-off's slack check alone, and their DRC count is
@@ -94,4 +95,6 @@ the APB tap at its pin, and its area the sign-off's cell area.
 Run 38's figures are those of D0, whose layout and recorded figures it
 repeats from run 37; A0, A1 and B0 repeat run 27, and C0 run 32.
 Run 39 made the hand-off views again on the released layouts, so its row
+holds no figures of its own. Run 40 added an RTL bench and rebuilt A0 and
+D0 only to read their final reports, with their DEFs unchanged, so its row
 holds no figures of its own.
